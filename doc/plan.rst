@@ -1,0 +1,217 @@
+Dazhou-STC implementation plan
+==============================
+
+Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerator. It computes an 8x8 FP32 block C = W x A over a reduction depth K of 256 to 4,096, where W arrives compressed (two nonzeros in every group of four along K, with 2-bit indices) and A arrives dense. We build it in ASAP7 at 1.2 GHz as 16 copies of one hardened tile, ``stc_tile``, in a 4x4 array under a control top, ``stc_core``. There are no macros other than the tiles. What is seen at the ports and registers is specified in doc/interface.rst.
+
+Data flow
+---------
+
+One operand beat enters per cycle on the west edge. A beat carries 16 consecutive K positions for all 8 rows and all 8 columns:
+
+- weights: 8 rows x 4 groups x 2 nonzeros x (8-bit value + 2-bit index) = 640 bits
+- activations: 8 columns x 16 positions x 8 bits = 1,024 bits
+
+A block is K/16 beats (16 to 256). Each beat is 8 x 8 x 16 = 1,024 dense-equivalent multiply-accumulates, so the core reaches 1,024 MACs per cycle, 256 per tile column, when it takes a beat every cycle.
+
+Tile (r, c) owns rows 2r and 2r + 1 and columns 2c and 2c + 1 of C. The 160 weight bits of tile row r enter its west tile and move east, and the 256 activation bits of tile column c enter its north tile and move south. Each tile registers both streams once at its entry edge and passes them on from those registers, so a hop is one cycle in every tile and direction, and 416 bits cross each tile as feedthrough. The top delays the weights of tile row r by r cycles and the activations of tile column c by c cycles, on top of an equal base latency, so both halves of a beat meet in tile (r, c) at cycle base + r + c.
+
+Three tags (valid, first, last) travel with the weights. A bubble on the west port becomes a beat with valid low and travels through the array like data. Nothing in the array ever stalls, so there is no global stall net. Instead the sequencer takes a block's last beat only after reserving 16 result credits for it, and the result stream needs no backpressure.
+
+Number formats
+--------------
+
+- E4M3 (OCP): bias 7, largest normal 448, subnormals down to 2^-9, NaN at S.1111.111, no infinity.
+- A product is exact. Its magnitude lies between 2^-18 and 448^2 < 2^18, so on a grid of 2^-18 it is an integer below 2^36, 37 bits with the sign.
+- A sum of 8 products needs 40 bits signed. At K = 4,096 each output accumulates 2,048 products, so the sum stays below 2^47 in magnitude and fits 48 bits signed. The 50-bit accumulator leaves two bits spare and never overflows.
+- A NaN flag travels with every product, tree sum, accumulator, shadow and drain word.
+- The converter rounds the exact sum once to FP32, round to nearest even. Every nonzero sum lies between 2^-18 and 2^47, so it is a normal FP32 number, and an exact zero gives +0.0.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Contents
+   * - hop
+     - entry registers for weights and tags (163 bits) and activations (256 bits), at the entry edges, driving ``w_out_*`` and ``a_out_data``
+   * - select and multiply
+     - 32 index-driven 4:1 selects (each weight entry picks one activation of its four-wide window, in both columns) and 32 E4M3 multipliers. NaN detect on the 8 weights of each row and the 16 activations of each column
+   * - align and reduce
+     - each product shifted onto the 2^-18 grid in two's complement, four 8-input carry-save trees, one per output
+   * - accumulate
+     - four 50-bit accumulators, the loop that sets the period
+   * - drain
+     - four shadow registers and one register of the row's drain lane
+
+The accumulate loop holds only the 3:2 merge of the tree's carry-save pair into the sum, the 50-bit carry-propagate adder and the clear. The clear is an AND on the fed-back sum, applied on the first beat of a block, and the hold on a bubble is the accumulator's clock gate, so no hold multiplexer sits in the loop. A loop with one register bounds the period by its own delay, and no retiming can move another register into it ("Scheduling and Optimal Register Placement for Synchronous Circuits Derived Using Software Pipelining Techniques", Chabini et al., ACM TODAES 10(2), 2005, section 2.3). We therefore pipeline everything outside the loop and keep the loop short and compact. It must close at 833 ps with no timing exception.
+
+On the last beat of a block the four final sums are loaded into the shadow registers, and the accumulators clear on the next block's first beat. The drain lane of a tile row is 51 data bits and a valid bit with one register in each tile. Each tile forwards what arrives from the west and puts its own four words into the lane when its input is empty. The tiles of a row load their shadows in consecutive cycles (T to T + 3), so the row's 16 words leave the east tile contiguously, west tile first, in cycles T + 4 to T + 19. At K = 256 with no bubbles the lane is exactly full, and the east tile loads its next shadows in the cycle its last old word leaves. Bubbles only lengthen a block, and K >= 256 rules out a block of fewer than 16 cycles.
+
+Clock gates behind the ``stc_clock_gate`` wrapper hold the accumulators on bubbles and the shadows and drain data between loads. Their test enable is ``test_mode`` alone (see D1 in doc/design_review.rst).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Clock
+   * - AXI4-Lite slave and registers
+     - DEPTH, BLOCKS, command toggles, read mux
+     - ``aclk``
+   * - sequencer
+     - job start from the toggle, K and block count copied at start, beat counting, first and last tags, ``op_ready``, credit reservation, status and counters
+     - ``clk``
+   * - input and skew registers
+     - registers at the pins, weight skew per tile row, activation route pipeline and skew per tile column
+     - ``clk``
+   * - converters
+     - four, one per tile row, each rounding a 50-bit sum to FP32, pipelined
+     - ``clk``
+   * - result stage
+     - row de-skew, the 128-bit beat, output registers
+     - ``clk``
+   * - pruning unit
+     - transposable 2:4 mask search on 4x4 blocks, one block per cycle, pipelined as a folded tournament
+     - ``clk``
+   * - reset synchronizers
+     - one for each clock, each followed by a registered distribution tree
+     - ``clk``, ``aclk``
+
+Row r's drain words reach the east band r cycles after row 0's, so rows 0 to 2 are delayed 3, 2 and 1 cycles, and result beat b then carries word b of every tile row.
+
+The pruning unit computes exact magnitude sums on a 2^-9 grid (21 bits for 8 values) and searches the 90 transposable masks through shared row-pair sums. The top half of a mask (rows 0 and 1) fixes how many of the block's two kept values per column remain for the bottom half. There are 19 such column-count vectors, and for each one the best top half and the best complementary bottom half are chosen apart, each with the tie rule on its own byte of the mask. A tournament over the 19 totals then applies the full tie rule. Each compare sits beside its two sums, so no pipeline cut carries much more than 600 bits through the south band.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 0.8333 ns
+     - tiles and top, a quarter of the 4.8 Gb/s HBM3 pin rate
+   * - ``aclk``
+     - ``aclk``
+     - 1.6667 ns
+     - AXI4-Lite, the same source divided by two outside the core
+
+Both clocks are timed together as synchronous clocks, so AXI-to-core transfers are ordinary single-cycle paths of 833 ps and need no synchronizer. The pins may differ by 20 ps, which the constraints add to the uncertainty between the two clocks. The ``aclk`` tree is balanced to the latency of the top's ``clk`` registers.
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each goes through a two-flop synchronizer wrapper and then a registered distribution tree, and every register that needs a reset takes it synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The top drives each tile's ``rst_n`` from a register of its own, and the tile registers it once more. Datapath registers have no reset.
+
+Modes are ``func`` (both clocks at speed, ``scan_en`` and ``test_mode`` held at 0) and ``shift`` (both clocks at 10 ns, ``scan_en`` held at 1, ``test_mode`` left free so that the gated registers keep their clock in the timer). The flow's own constraints leave both pins free, so shift paths get hold repair with the rest.
+
+Uncertainty is 25 ps for setup and 8 ps for hold, with 5% on-chip variation early and late on cells and nets. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
+
+Port budgets
+------------
+
+The top's port budgets are counted from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+     - Reason
+   * - ``op_*``, ``prune_in_*``
+     - 330 ps
+     - the operand buffers abut the west edge
+   * - ``res_*``, ``prune_out_*``
+     - 375 ps
+     - the writeback sits across the core
+   * - ``s_axi_*``
+     - 830 ps of the 1,667 ps ``aclk`` period
+     - the AXI fabric
+
+Every top output is driven from a register, and every input passes at most a couple of gates before one.
+
+The tile's budgets come from one tile-to-tile hop. The entry register of the sending tile sits at its entry edge, so the hop carries the full tile width of wire to the far edge, then the channel, then a short path to the receiving tile's entry register. Of the 833 ps less 25 ps of uncertainty we give about 560 ps to the sending tile, 50 ps to the channel and 200 ps to the receiving tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``w_in_*``, ``a_in_data``, ``d_in_*``
+     - 25 ps, 550 ps
+     -
+   * - ``w_out_*``, ``a_out_data``, ``d_out_*``
+     -
+     - 0 ps, 250 ps
+   * - ``rst_n``
+     - 25 ps, 500 ps
+     -
+
+The 25 ps minimum input delay is the neighbour's fastest clock-to-output and wire at FF, less the 15 ps that neighbouring tile clock pins may differ. Hold that this leaves is repaired inside the receiving tile, on its inputs.
+
+Floorplan
+---------
+
+The tile is square. Its side is the placed cell area times 1.15 (clock tree, repair and hold buffers) over the 54% utilization target, and the 54% is measured on the final layout. Every bus leaves on the edge opposite its entry, at the same offset and in the same order, so copies placed side by side in one orientation face each other's pins across the channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Tile pins
+   * - west
+     - ``w_in_*`` (163), ``d_in_*`` (52), ``scan_in`` (32), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - east
+     - ``w_out_*`` (163), ``d_out_*`` (52), ``scan_out`` (32)
+   * - north
+     - ``a_in_data`` (256), ordered by window: the 64 bits of K positions 4g to 4g + 3 of both columns for window g, west to east
+   * - south
+     - ``a_out_data`` (256), at the same x positions
+
+The tile's four window slices sit under the north pins of their windows, west to east, so each slice's activations drop straight in. The trees, accumulators, shadows and the drain register lie along the south and east, next to ``d_out_*``.
+
+The top is square with the array in its south-east part and channels of 10 um between tiles. Around the array:
+
+- north band (about 50 um): the 1,024-bit activation bus from the west edge to the north edge of each tile column, with its route stages and column skew registers. Only M2, M4 and M6 run east and west, and the tiles block the top below M7, so the band needs about 40 um of horizontal tracks. The AXI pins, slave and registers sit in the middle of the north edge.
+- west band (about 40 um): input registers, weight skew registers in front of each tile row, and the sequencer beside ``op_valid`` and ``op_ready``.
+- east band (about 25 um): the four converters in front of the tile rows' drain outputs, the result stage and the ``res_`` pins.
+- south band (about 25 um): the pruning unit, pipelined west to east between ``prune_in_`` at the south end of the west edge and ``prune_out_`` at the south end of the east edge. It grows to 45 um, with the west and east bands grown to keep the die square, if placement shows its cuts need more tracks.
+
+The top's ports by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``op_*``, ``prune_in_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - 1,969
+   * - east
+     - ``res_*``, ``prune_out_*``, ``scan_out``
+     - 413
+   * - north
+     - ``s_axi_*``, ``aclk``, ``aresetn``
+     - 114
+
+``clk`` enters at the middle of the west edge. An H-tree over the array reaches the 16 tile clock pins, which sit at the same place on every tile, and the band registers get branches that match the tile pins' latency plus the tile's own insertion delay. Skew is held to 100 ps across both levels, checked by flat timing. Neighbouring tiles exchange 215 bits west to east and 256 north to south, flop to flop, so their clock pins must agree within 15 ps at FF.
+
+Power
+-----
+
+There is one supply, VDD and VSS. The tile uses M1 to M6, with followpins on M1 and M2, straps on M5 and M6, and its power pins on M6. The top routes signals on M1 to M7 and power on M8 and M9, with via stacks down to the tiles' M6 straps at most 20 um apart along each strap.
+
+The 3% static drop per rail is shared out: 1% inside the tile and 2% at the top, because the two levels' drops add. The tile's own sign-off is fed at the top's via-stack points, not along the whole strap, so its figure includes the drop between stacks. The top is fed at bump sites on M9 at most 40 um apart per rail. The first power estimate, about 0.5 W at 1.2 GHz, is 2.5 W/mm2 over the die and nearer 3.5 W/mm2 over the array. The workload's power replaces it once it exists, and the split is checked against it.
+
+DFT
+---
+
+Every flip-flop is a scan flip-flop. The tile has 32 chains of at most 62 flip-flops, so it may hold at most 1,984 flip-flops, and the four tiles of a row, joined by abutment from ``scan_out`` to the next ``scan_in``, form core chains of at most 248. The top's own ``clk`` flip-flops form 40 chains of at most 250 and its ``aclk`` flip-flops one more. The clock gates' test enable is ``test_mode``.
