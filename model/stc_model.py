@@ -1,3 +1,4 @@
+import bisect
 import math
 
 # E4M3
@@ -39,14 +40,8 @@ def to_float(code):
     return math.copysign(magnitude(code) / 512.0, -1.0 if code & 0x80 else 1.0)
 
 
-def _finite_codes():
-    codes = []
-    for code in range(0x7F):
-        codes.append((magnitude(code), code))
-    return codes
-
-
-_POSITIVE = _finite_codes()
+# Positive finite magnitudes rise with the code, so a search by code is sorted.
+_MAGNITUDES = [magnitude(code) for code in range(0x7F)]
 
 
 def from_float(value):
@@ -55,12 +50,17 @@ def from_float(value):
         return 0x7F
     sign = 0x80 if math.copysign(1.0, value) < 0 else 0
     target = abs(value) * 512.0
-    best = None
-    for units, code in _POSITIVE:
-        distance = abs(units - target)
-        if best is None or distance < best[0] or (distance == best[0] and code % 2 == 0):
-            best = (distance, code)
-    return sign | best[1]
+    upper = bisect.bisect_left(_MAGNITUDES, target)
+    if upper == 0:
+        return sign
+    if upper == len(_MAGNITUDES):
+        return sign | 0x7E
+    lower = upper - 1
+    below = target - _MAGNITUDES[lower]
+    above = _MAGNITUDES[upper] - target
+    if below < above or (below == above and lower % 2 == 0):
+        return sign | lower
+    return sign | upper
 
 
 # FP32 CONVERSION

@@ -1,6 +1,11 @@
+import filecmp
 import itertools
+import os
 import random
 import struct
+import subprocess
+import sys
+import tempfile
 import unittest
 
 import stc_model as model
@@ -180,6 +185,19 @@ class Pruning(unittest.TestCase):
         word = model.prune_block(codes)
         self.assertTrue((word >> 9) & 1)
         self.assertTrue((word >> 15) & 1)
+
+
+class Cases(unittest.TestCase):
+
+    def test_committed_cases_are_current(self):
+        here = os.path.dirname(os.path.abspath(__file__))
+        committed = os.path.join(here, "..", "tests", "cases")
+        with tempfile.TemporaryDirectory() as scratch:
+            subprocess.run([sys.executable, os.path.join(here, "gen_cases.py"), "--out", scratch], check=True)
+            names = sorted(os.listdir(scratch))
+            self.assertEqual(names, sorted(os.listdir(committed)))
+            _, mismatch, errors = filecmp.cmpfiles(scratch, committed, names, shallow=False)
+            self.assertEqual(mismatch + errors, [])
 
 
 if __name__ == "__main__":
