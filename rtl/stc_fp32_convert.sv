@@ -20,15 +20,18 @@ module stc_fp32_convert
   logic [63:0]          padded;
   logic [5:0]           leading_zeros;
   logic                 nonzero;
-  logic [63:0]          shifted;
-  logic [48:0]          normal;           // bits below the leading one
+  logic [63:0]          coarse_shifted;
+  logic [SUM_WIDTH-1:0] coarse;           // leading one in the top eight bits
+  logic [2:0]           fine_shift;
   logic [7:0]           normal_exponent;
   logic                 normal_sign;
   logic                 normal_nan;
   logic                 normal_zero;
+  logic [63:0]          normal;
+  logic [30:0]          truncated;
+  logic [30:0]          incremented;
   logic                 round_up;
-  logic [30:0]          rounded;
-  logic                 unused_shifted;
+  logic                 unused_bits;
 
   // ABSOLUTE VALUE
   always_ff @(posedge clk) begin
@@ -72,11 +75,14 @@ module stc_fp32_convert
   assign nonzero = g_level[6].found[0];
 
   // NORMALIZE
-  assign shifted = padded << leading_zeros;
-  assign unused_shifted = ^{shifted[63], shifted[13:0]};
+  // The shift is split at the register, coarse steps of eight here and the
+  // rest in the round stage, to keep the leading zero count and a full
+  // shifter out of one cycle.
+  assign coarse_shifted = padded << {leading_zeros[5:3], 3'd0};
 
   always_ff @(posedge clk) begin
-    normal <= shifted[62:14];
+    coarse <= coarse_shifted[63:64-SUM_WIDTH];
+    fine_shift <= leading_zeros[2:0];
     normal_exponent <= TOP_EXPONENT - {2'd0, leading_zeros};
     normal_sign <= magnitude_sign;
     normal_nan <= magnitude_nan;
@@ -86,8 +92,11 @@ module stc_fp32_convert
   // ROUND
   // Guard is the first dropped bit, and the rest are sticky. A carry out of
   // the fraction moves into the exponent field by itself.
-  assign round_up = normal[25] & (normal[26] | (normal[24:0] != 25'd0));
-  assign rounded = {normal_exponent[7:0], normal[48:26]} + {30'd0, round_up};
+  assign normal = {coarse, {(64-SUM_WIDTH){1'b0}}} << fine_shift;
+  assign truncated = {normal_exponent, normal[62:40]};
+  assign unused_bits = ^{coarse_shifted[63-SUM_WIDTH:0], normal[63]};
+  assign round_up = normal[39] & (normal[40] | (normal[38:0] != 39'd0));
+  assign incremented = truncated + 31'd1;
 
   always_ff @(posedge clk) begin
     if (normal_nan) begin
@@ -95,7 +104,7 @@ module stc_fp32_convert
     end else if (normal_zero) begin
       result <= 32'd0;
     end else begin
-      result <= {normal_sign, rounded};
+      result <= {normal_sign, round_up ? incremented : truncated};
     end
   end
 
