@@ -2,7 +2,7 @@ include = "signoff/stc_tile.limits.toml"
 design = "designs/stc_tile.json"
 
 [files]
-synth = "build/stc_tile/results/asap7/stc_tile/base/1_synth.v"
+synth = "build/stc_tile/results/asap7/stc_tile/base/1_2_yosys.v"
 odb = "build/stc_tile/results/asap7/stc_tile/base/6_final.odb"
 gds = "build/stc_tile/results/asap7/stc_tile/base/6_final.gds"
 
