@@ -1,0 +1,51 @@
+include flow/stc_core/sources.mk
+
+# DESIGN
+export DESIGN_NAME = stc_core
+export DESIGN_NICKNAME = stc_core
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(STC_CORE_VERILOG_FILES)
+export SDC_FILE = constraints/stc_core/flow.sdc
+# ORFS drops SDC_FILE after synthesis, and the checks after placement read the
+# committed files again.
+export STC_CORE_SDC = $(SDC_FILE)
+
+# HARDENED TILE
+export ADDITIONAL_LEFS = $(STC_CORE_TILE_LEF)
+export ADDITIONAL_LIBS = $(STC_CORE_TILE_SLOW_LIB)
+
+# LIBRARIES AND CORNERS
+# As in the tile. The first flavour gives the flip-flops, clock buffers and ties.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STC_CORE_TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STC_CORE_TILE_FAST_LIB)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so only an
+# override holds. DFFHQx4 has no scan twin. SDF cells stay usable, so the
+# resizer can size the scan flip-flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# die.tcl derives DIE_AREA and CORE_AREA from the tile's size and the bands.
+# floorplan.tcl places the tiles and every pin, so ORFS places no pins.
+export PRE_FLOORPLAN_TCL = flow/stc_core/die.tcl
+export FOOTPRINT_TCL = flow/stc_core/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/stc_core/scan_swap.tcl
+export PDN_TCL = flow/stc_core/pdn.tcl
+export POST_PDN_TCL = flow/stc_core/floorplan_checks.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/stc_core/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/stc_core/place_checks.tcl
+export SKIP_REPORT_METRICS = 1
