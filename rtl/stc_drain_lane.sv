@@ -14,7 +14,6 @@ module stc_drain_lane
 );
 
   logic                             shadow_clk;
-  logic                             drain_clk;
   logic [3:0][DRAIN_WIDTH-1:0]      shadow;
   logic                             pending;
   logic [1:0]                       pointer;
@@ -50,15 +49,11 @@ module stc_drain_lane
   end
 
   // DRAIN REGISTER
-  stc_clock_gate drain_gate (
-    .clk         (clk),
-    .enable      (d_in_valid | pending),
-    .test_enable (test_mode),
-    .gated_clk   (drain_clk)
-  );
-
-  always_ff @(posedge drain_clk) begin
-    d_out_data <= d_in_valid ? d_in_data : shadow[pointer];
+  // The data register takes d_in whenever it sends no own word, so it needs
+  // neither a hold path nor a clock gate. A gate enabled by d_in_valid would
+  // sit early in the clock tree and eat into the short input budget of d_in.
+  always_ff @(posedge clk) begin
+    d_out_data <= send_own ? shadow[pointer] : d_in_data;
   end
 
   always_ff @(posedge clk) begin
