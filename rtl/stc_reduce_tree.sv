@@ -53,7 +53,8 @@ module stc_reduce_tree (
   // REMOVE BIAS
   // The pair holds the true sum plus 8 x 2^36 = 2^39. The bias is taken out
   // of bits 39 and up, where sum_word becomes a signed top field of -1, 0 or
-  // +1 and carry_word keeps only its low 39 bits.
+  // +1 and carry_word keeps only its low 39 bits. In this tree order bit 39 of
+  // both words is always zero, so synthesis drops sum_word[40:39] as constants.
   assign sum_word[38:0] = sum_4[38:0];
   assign sum_word[39] = ~(sum_4[39] ^ carry_4[39]);
   assign sum_word[40] = ~(sum_4[39] | carry_4[39]);

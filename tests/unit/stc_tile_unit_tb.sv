@@ -234,6 +234,7 @@ module stc_tile_unit_tb;
   int           received = 0;
   int           last_beat_cycle = -1;
   int           first_own_cycle = -1;
+  int           first_east_cycle = -1;
 
   always @(negedge clk) begin
     cycle <= cycle + 1;
@@ -355,6 +356,9 @@ module stc_tile_unit_tb;
     if (first_own_cycle < 0 && d_valid[1] === 1'b1) begin
       first_own_cycle = cycle;
     end
+    if (first_east_cycle < 0 && d_valid[COLUMNS] === 1'b1) begin
+      first_east_cycle = cycle;
+    end
   end
 
   // TEST SEQUENCE
@@ -400,6 +404,8 @@ module stc_tile_unit_tb;
     end
     $display("west tile: last beat on w_in in cycle %0d, first own word on d_out in cycle %0d (%0d cycles)",
              last_beat_cycle, first_own_cycle, first_own_cycle - last_beat_cycle);
+    $display("east tile: first word of the row on d_out in cycle %0d (%0d cycles after the last beat)",
+             first_east_cycle, first_east_cycle - last_beat_cycle);
     $display("checked %0d words (%0d NaN), %0d hop checks", checked_words, nan_words, hop_checks);
     if (errors == 0) begin
       $display("PASS");
