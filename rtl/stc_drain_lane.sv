@@ -49,11 +49,12 @@ module stc_drain_lane
   end
 
   // DRAIN REGISTER
-  // The data register takes d_in whenever it sends no own word, so it needs
-  // neither a hold path nor a clock gate. A gate enabled by d_in_valid would
-  // sit early in the clock tree and eat into the short input budget of d_in.
+  // The data register takes the next own word unless d_in is valid, so
+  // d_in_valid is its only select and it needs no hold path. It is not clock
+  // gated because a gate enabled by d_in_valid would sit early in the clock
+  // tree and eat into the short input budget of d_in.
   always_ff @(posedge clk) begin
-    d_out_data <= send_own ? shadow[pointer] : d_in_data;
+    d_out_data <= d_in_valid ? d_in_data : shadow[pointer];
   end
 
   always_ff @(posedge clk) begin
