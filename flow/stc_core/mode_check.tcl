@@ -35,7 +35,7 @@ if {!$clean} {
 }
 
 # PLACED TIMING
-if {[[ord::get_db_block] getInsts] ne "" && [regexp {^[3-9]_} $database]} {
+if {[regexp {^[3-9]_} $database]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   sta::redirect_file_append_begin $report
@@ -44,10 +44,13 @@ if {[[ord::get_db_block] getInsts] ne "" && [regexp {^[3-9]_} $database]} {
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1
   report_checks -path_delay min -group_path_count 5 -digits 1
   sta::redirect_file_end
-  puts "$mode at SS on $database: setup WNS [format %.1f [sta::worst_slack_cmd max]] ps,\
-    TNS [format %.1f [sta::total_negative_slack_cmd max]] ps, hold WNS [format %.1f [sta::worst_slack_cmd min]] ps"
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 954 [format "%s at SS on %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps." \
+    $mode $database $setup_wns $setup_tns $hold_wns]
 }
 utl::info FLW 953 "$sdc checked on $database, report in $report."
