@@ -81,7 +81,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/stc_model.py",
-  "macros": [],
+  "macros": ["stc_tile"],
   "platform": "asap7",
   "flow": {
     "config": "flow/stc_core/config.mk",
