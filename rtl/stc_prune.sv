@@ -76,7 +76,7 @@ module stc_prune (
     balance_carry_s1 <= balance_carry;
   end
 
-  // STAGE 2: HALF ORDER
+  // STAGE 2: HALF ORDER AND MASKS
   // The top half doubles the high column of a pair when its balance is at
   // least that of the low column. Taking it on a tie leaves the lower column
   // in the bottom half, which gives the lower mask.
@@ -97,30 +97,30 @@ module stc_prune (
     );
   end
 
-  logic [5:0]        top_order_s2;
-  logic [5:0]        bottom_order_s2;
-  logic [5:0]        half_order_s2;
+  // MASKS
+  // The masks are registered because their selects fan out across all the
+  // stage 3 sums.
+  logic [7:0][15:0] candidate_mask;
+
+  stc_prune_masks masks (
+    .top_order    (top_order_s1),
+    .bottom_order (bottom_order_s1),
+    .half_order   (~half_behind),
+    .mask         (candidate_mask)
+  );
+
+  logic [7:0][15:0]  candidate_mask_s2;
   logic [15:0][17:0] magnitude_s2;
 
   always_ff @(posedge clk) begin
-    top_order_s2 <= top_order_s1;
-    bottom_order_s2 <= bottom_order_s1;
-    half_order_s2 <= ~half_behind;
+    candidate_mask_s2 <= candidate_mask;
     magnitude_s2 <= magnitude_again;
   end
 
   // STAGE 3: CANDIDATE SUMS
   // The sums stay in carry-save form, and only the compares resolve carries.
-  logic [7:0][15:0] candidate_mask_s2;
   logic [7:0][21:0] candidate_sum;
   logic [7:0][21:0] candidate_carry;
-
-  stc_prune_masks masks_s2 (
-    .top_order    (top_order_s2),
-    .bottom_order (bottom_order_s2),
-    .half_order   (half_order_s2),
-    .mask         (candidate_mask_s2)
-  );
 
   for (genvar candidate = 0; candidate < 8; candidate++) begin : g_total
     stc_prune_total total (
@@ -131,33 +131,20 @@ module stc_prune (
     );
   end
 
-  logic [5:0]       top_order_s3;
-  logic [5:0]       bottom_order_s3;
-  logic [5:0]       half_order_s3;
+  logic [7:0][15:0] candidate_mask_s3;
   logic [7:0][21:0] candidate_sum_s3;
   logic [7:0][21:0] candidate_carry_s3;
 
   always_ff @(posedge clk) begin
-    top_order_s3 <= top_order_s2;
-    bottom_order_s3 <= bottom_order_s2;
-    half_order_s3 <= half_order_s2;
+    candidate_mask_s3 <= candidate_mask_s2;
     candidate_sum_s3 <= candidate_sum;
     candidate_carry_s3 <= candidate_carry;
   end
 
   // STAGE 4: FIRST ROUND
-  // The masks are rebuilt from the orders, which is cheaper than carrying them.
-  logic [7:0][15:0] candidate_mask_s3;
   logic [3:0][21:0] first_sum;
   logic [3:0][21:0] first_carry;
   logic [3:0][15:0] first_mask;
-
-  stc_prune_masks masks_s3 (
-    .top_order    (top_order_s3),
-    .bottom_order (bottom_order_s3),
-    .half_order   (half_order_s3),
-    .mask         (candidate_mask_s3)
-  );
 
   for (genvar match = 0; match < 4; match++) begin : g_first_round
     stc_prune_rank rank (
