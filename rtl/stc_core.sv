@@ -264,9 +264,11 @@ module stc_core
                          act_link[ROWS], drain_valid_link[ROWS-2:0]};
 
   // RESULTS
+  // The result valid drops with res_link_up, one cycle ahead of the rest of
+  // the domain, because the receiver voids its credits once the link is down.
   stc_result_stage u_result_stage (
     .clk         (clk),
-    .rst_n       (clk_rst_n[RESULT_RESET]),
+    .rst_n       (clk_rst_n[RESULT_RESET] & clk_rst_n_early),
     .drain_data  (drain_data),
     .drain_valid (drain_valid_link[ROWS-1][COLUMNS]),
     .res_valid   (res_valid),
