@@ -8,6 +8,7 @@ all: stc_core-place
 
 include flow/stc_tile/rules.mk
 include flow/stc_core/rules.mk
+include scripts/checks.mk
 
 # FUNCTION
 # The bench, design description and locked limits of both levels.
@@ -60,3 +61,6 @@ ci: ci-dirs
 	$(MAKE) check-floorplan-tile
 	$(MAKE) early-tile
 	$(MAKE) early-core
+	$(MAKE) check-xprop
+	$(MAKE) check-scan-tile
+	$(MAKE) check-cells-tile

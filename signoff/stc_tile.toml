@@ -18,52 +18,51 @@ sdc = ["constraints/stc_tile/shift.sdc"]
 # PORT BUDGETS
 # One tile-to-tile hop of 833 ps, less 25 ps uncertainty, is split into about
 # 560 ps in the sending tile, 50 ps of channel and 200 ps in the receiving tile.
+# The controls come from registers of the top.
+[[timing.port]]
+name = "*"
+input_ns = [0.025, 0.500]
+output_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "w_in_*"
-modes = ["func"]
 input_ns = [0.025, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "a_in_*"
-modes = ["func"]
 input_ns = [0.025, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "d_in_*"
-modes = ["func"]
 input_ns = [0.025, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = "w_out_*"
+name = "scan_in*"
 modes = ["func"]
-output_ns = [0.0, 0.250]
+input_ns = [0.025, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Shift runs at 10 ns, and the chains' ends see a fifth of it outside.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.025, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = "a_out_*"
-modes = ["func"]
-output_ns = [0.0, 0.250]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "d_out_*"
-modes = ["func"]
-output_ns = [0.0, 0.250]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.025, 0.500]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
