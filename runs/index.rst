@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty unless the record says otherwise. Placement figures use ideal clocks. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Commit
+   * - :doc:`stc_tile-01-place`
+     - stc_tile
+     - detailed placement
+     - +3.1
+     - 0
+     - -
+     - -
+     - -
+     - 2,543.6
+     - c4fccfa
