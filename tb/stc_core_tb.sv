@@ -32,9 +32,9 @@ module stc_core_tb;
   localparam int PRUNE_LATENCY = 9;
 
   // DUT PORTS
-  logic          clk;
+  logic          clk = 1'b0;
   logic          rst_n;
-  logic          aclk;
+  logic          aclk = 1'b0;
   logic          aresetn;
   logic          scan_en;
   logic          test_mode;
@@ -77,7 +77,7 @@ module stc_core_tb;
 
   string test_name;
   int seed;
-  bit scramble;                           // drive random inputs before the first reset
+  bit scramble = 1'b0;                    // drive random inputs before the first reset
 
   // CLOCKS
   // Both clocks come from one process, so every aclk rise lands on a clk rise.
@@ -86,7 +86,7 @@ module stc_core_tb;
   longint acycle;                         // rising aclk edges so far
 
   // The caller runs on until its next wait, so only the first failure is printed.
-  bit failed;
+  bit failed = 1'b0;
 
   task automatic fail(input string reason);
     if (!failed) $display("BENCH FAIL %s (test %s, clk cycle %0d)", reason, test_name, cycle);
@@ -127,8 +127,8 @@ module stc_core_tb;
   int  rst_n_high;
   int  aresetn_low;                       // aclk edges with the pin low
   int  aresetn_high;
-  bit  core_armed;                        // the clk domain has been in reset
-  bit  axi_armed;
+  bit  core_armed = 1'b0;                 // the clk domain has been in reset
+  bit  axi_armed = 1'b0;
   bit  core_in_reset;
   bit  axi_in_reset;
   bit  core_out_of_reset;
@@ -537,7 +537,7 @@ module stc_core_tb;
   endtask
 
   // OPERAND DRIVER
-  bit  op_enable;
+  bit  op_enable = 1'b0;
   bit  op_wait_ready;                     // hold op_valid low until op_ready was seen
   bit  op_seen_ready;
   int  op_first;                          // first beat of the job in ops_mem
@@ -579,13 +579,14 @@ module stc_core_tb;
         op_weight = {20{$urandom}};
       end else begin
         op_valid = 1'b1;
-        {op_weight, op_act} = ops_mem[op_first + op_taken][1663:0];
+        {op_weight, op_act} = ops_mem[(op_first + op_taken) % (case_blocks * op_per_block)][1663:0];
       end
     end else begin
       op_valid = 1'b0;
     end
   end
 
+  // A job longer than its case wraps round to the case's first block.
   task automatic configure_job(input int first_block, input int blocks);
     op_per_block = case_depth / 16;
     op_first = first_block * op_per_block;
@@ -594,7 +595,6 @@ module stc_core_tb;
     op_taken = 0;
     op_gap_index = -1;
     op_seen_ready = 1'b0;
-    if (first_block + blocks > case_blocks) fail("job runs past the end of its case");
   endtask
 
   // RESULT RECEIVER
@@ -705,7 +705,7 @@ module stc_core_tb;
         if (op_taken % op_per_block == 0) begin
           int block;
           result_t item;
-          block = op_block0 + op_taken / op_per_block - 1;
+          block = (op_block0 + op_taken / op_per_block - 1) % case_blocks;
           if (rx_outstanding - expected.size() < 16) fail($sformatf("last beat of block %0d taken with %0d free credits", block, rx_outstanding - expected.size()));
           for (int beat = 0; beat < 16; beat++) begin
             item.data = res_mem[16 * block + beat][127:0];
@@ -737,7 +737,7 @@ module stc_core_tb;
   } prune_t;
 
   prune_t prune_due[$];
-  bit  prune_enable;
+  bit  prune_enable = 1'b0;
   int  prune_next;                        // next block offered, wrapping over prune_mem
   int  prune_limit;                       // blocks to take before the driver stops
   int  prune_taken;
@@ -1055,6 +1055,12 @@ module stc_core_tb;
     op_bubble_edges = 1'b1;
     load_case("odd");
     run_job(0, 3, "random bubbles");
+
+    // Enough blocks to carry into bit 6 of the block count
+    op_bubble_percent = 5;
+    op_bubble_edges = 1'b0;
+    load_case("workload");
+    run_job(3, 70, "70 blocks");
     expect_counters("after the stall jobs");
   endtask
 
