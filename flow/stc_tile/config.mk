@@ -51,3 +51,17 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/stc_tile/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/stc_tile/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The port budgets count from the built tree's mean arrival, so timing repair
+# waits until clock_tree.tcl has read the SDC again.
+export PRE_CTS_TCL = flow/stc_tile/clock_wires.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/stc_tile/clock_tree.tcl
+# Hold inside a tile read 4 to 6 ps worse in flat timing at the top than alone.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = flow/stc_tile/global_route.tcl

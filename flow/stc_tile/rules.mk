@@ -1,7 +1,9 @@
 # TILE FLOW
 STC_TILE_WORK := build/stc_tile
 STC_TILE_RESULTS := $(STC_TILE_WORK)/results/asap7/stc_tile/base
+STC_TILE_REPORTS := $(STC_TILE_WORK)/reports/asap7/stc_tile/base
 STC_TILE_VIEWS := $(STC_TILE_WORK)/views
+STC_TILE_FINAL_VIEWS := $(STC_TILE_WORK)/final_views
 STC_TILE_CONFIG := flow/stc_tile/config.mk
 STC_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(STC_TILE_CONFIG) WORK_HOME=$(STC_TILE_WORK) NUM_CORES=8
@@ -15,8 +17,11 @@ STC_TILE_RTL := $(shell grep -o 'rtl/[A-Za-z0-9_]*\.sv' $(STC_TILE_CONFIG))
 STC_TILE_FLOORPLAN_HOOKS := $(addprefix flow/stc_tile/,floorplan.tcl scan_swap.tcl pdn.tcl pins.tcl)
 STC_TILE_GP_HOOKS := $(addprefix flow/stc_tile/,global_place.tcl scan_stitch.tcl checks.tcl)
 STC_TILE_PLACE_HOOKS := flow/stc_tile/detail_place.tcl
+STC_TILE_CTS_HOOKS := $(addprefix flow/stc_tile/,clock_wires.tcl clock_tree.tcl reports.tcl)
+STC_TILE_VIEW_INPUTS := constraints/stc_tile/views.sdc flow/stc_tile/views.tcl
 
 .PHONY: stc_tile-synth stc_tile-floorplan stc_tile-gp stc_tile-place stc_tile-views
+.PHONY: stc_tile-cts stc_tile-grt stc_tile-route stc_tile-final stc_tile-final-views
 
 stc_tile-synth:
 	@$(STC_TILE_STAGE) synth "" \
@@ -43,13 +48,51 @@ stc_tile-place: stc_tile-gp
 	  "$(STC_TILE_RESULTS)/3_place.odb $(STC_TILE_RESULTS)/3_place.sdc" \
 	  $(STC_TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Abstract and timing views of the placed tile for the top, one corner in each
-# session.
+# Abstract and timing views for the top, one corner in each session: $(1)
+# stage, $(2) the stage that they are written from, $(3) folder.
+define stc_tile_views
+	@$(STC_TILE_STAGE) $(1) $(2) \
+	  "$(STC_TILE_COMMON) $(STC_TILE_VIEW_INPUTS)" \
+	  "$(3)/stc_tile.lef $(3)/stc_tile_slow.lib $(3)/stc_tile_fast.lib" \
+	  bash -c '$(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_slow \
+	      STC_TILE_VIEW_CORNER=slow STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3) \
+	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_fast \
+	      STC_TILE_VIEW_CORNER=fast STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3)'
+endef
+
 stc_tile-views: stc_tile-place
-	@$(STC_TILE_STAGE) views place \
-	  "$(STC_TILE_COMMON) constraints/stc_tile/views.sdc flow/stc_tile/views.tcl" \
-	  "$(STC_TILE_VIEWS)/stc_tile.lef $(STC_TILE_VIEWS)/stc_tile_slow.lib $(STC_TILE_VIEWS)/stc_tile_fast.lib" \
-	  bash -c '$(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=views_slow STC_TILE_VIEW_CORNER=slow STC_TILE_VIEWS=$(STC_TILE_VIEWS) && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=views_fast STC_TILE_VIEW_CORNER=fast STC_TILE_VIEWS=$(STC_TILE_VIEWS)'
+	$(call stc_tile_views,views,place,$(STC_TILE_VIEWS))
+
+# CLOCK TREE AND ROUTING
+stc_tile-cts: stc_tile-place
+	@$(STC_TILE_STAGE) cts place \
+	  "$(STC_TILE_COMMON) $(STC_TILE_CTS_HOOKS)" \
+	  "$(STC_TILE_RESULTS)/4_cts.odb $(STC_TILE_RESULTS)/4_cts.sdc" \
+	  $(STC_TILE_ORFS) do-cts
+
+stc_tile-grt: stc_tile-cts
+	@$(STC_TILE_STAGE) grt cts \
+	  "$(STC_TILE_COMMON) flow/stc_tile/global_route.tcl flow/stc_tile/reports.tcl" \
+	  "$(STC_TILE_RESULTS)/5_1_grt.odb $(STC_TILE_RESULTS)/5_1_grt.sdc" \
+	  $(STC_TILE_ORFS) do-5_1_grt
+
+stc_tile-route: stc_tile-grt
+	@$(STC_TILE_STAGE) route grt \
+	  "$(STC_TILE_COMMON)" \
+	  "$(STC_TILE_RESULTS)/5_route.odb $(STC_TILE_RESULTS)/5_route.sdc" \
+	  $(STC_TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final stage ends with each corner timed on its own extracted parasitics.
+stc_tile-final: stc_tile-route
+	@$(STC_TILE_STAGE) final route \
+	  "$(STC_TILE_COMMON) flow/stc_tile/final_timing.tcl flow/stc_tile/reports.tcl" \
+	  "$(STC_TILE_RESULTS)/6_final.odb $(STC_TILE_RESULTS)/6_final.gds $(STC_TILE_RESULTS)/6_final.spef \
+	   $(STC_TILE_REPORTS)/6_stc_tile_timing.rpt" \
+	  bash -c '$(STC_TILE_ORFS) do-finish do-gds \
+	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/final_timing.tcl RUN_LOG_NAME_STEM=6_stc_tile_timing'
+
+stc_tile-final-views: stc_tile-final
+	$(call stc_tile_views,final_views,final,$(STC_TILE_FINAL_VIEWS))
 
 # Each placement check must stop on a database with its fault planted, and
 # the clean database must pass them all.
