@@ -287,7 +287,7 @@ Registers
      - 0x53544304
      - the characters "STC" and the number of tile columns
 
-The counters are 32 bits wide, count ``clk`` events, and wrap. They live in the ``clk`` domain, and a read returns their value in the cycle the read is taken.
+The counters are 32 bits wide, count ``clk`` events, and wrap. They live in the ``clk`` domain. Each event, and CLEAR_COUNTERS, reaches its counter two ``clk`` cycles after it happens, and a read returns the counter's value in the cycle the read is taken.
 
 Jobs
 ----

@@ -54,6 +54,12 @@ module stc_sequencer (
   logic        block_sent;
   logic [15:0] blocks_pending;
   logic        stall;
+  logic        beat_event;
+  logic        block_event;
+  logic        result_event;
+  logic        stall_event;
+  logic        prune_event;
+  logic        clear_event;
 
   // COMMAND EDGES
   // The history always follows the toggle, so a command seen during a reset
@@ -181,44 +187,65 @@ module stc_sequencer (
   end
 
   // EVENT COUNTERS
+  // Events and the clear are registered before they reach the 32-bit
+  // incrementers, because prune_in_valid and op_valid arrive late from their
+  // pins and the prune pins sit at the far south end of the west edge.
   assign stall = busy & op_valid & ~op_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_command) begin
+    if (!rst_n) begin
+      beat_event <= 1'b0;
+      block_event <= 1'b0;
+      result_event <= 1'b0;
+      stall_event <= 1'b0;
+      prune_event <= 1'b0;
+      clear_event <= 1'b0;
+    end else begin
+      beat_event <= beat_taken;
+      block_event <= block_sent;
+      result_event <= result_sent;
+      stall_event <= stall;
+      prune_event <= prune_taken;
+      clear_event <= clear_command;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_event) begin
       beat_count <= 32'd0;
-    end else if (beat_taken) begin
+    end else if (beat_event) begin
       beat_count <= beat_count + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_command) begin
+    if (!rst_n || clear_event) begin
       block_count <= 32'd0;
-    end else if (block_sent) begin
+    end else if (block_event) begin
       block_count <= block_count + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_command) begin
+    if (!rst_n || clear_event) begin
       result_count <= 32'd0;
-    end else if (result_sent) begin
+    end else if (result_event) begin
       result_count <= result_count + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_command) begin
+    if (!rst_n || clear_event) begin
       stall_count <= 32'd0;
-    end else if (stall) begin
+    end else if (stall_event) begin
       stall_count <= stall_count + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_command) begin
+    if (!rst_n || clear_event) begin
       prune_count <= 32'd0;
-    end else if (prune_taken) begin
+    end else if (prune_event) begin
       prune_count <= prune_count + 32'd1;
     end
   end
