@@ -213,13 +213,17 @@ def prune_blocks():
         codes[generator.randrange(4)][generator.randrange(4)] = big
         codes[generator.randrange(4)][generator.randrange(4)] = big | 0x80
         blocks.append(codes)
-    while len(blocks) < 160:
+    while len(blocks) < 1000:
         choice = generator.random()
-        if choice < 0.6:
+        if choice < 0.35:
             codes = [[random_code(generator, 0.02) for _ in range(4)] for _ in range(4)]
-        elif choice < 0.8:
+        elif choice < 0.5:
             palette = [generator.randrange(256) for _ in range(3)]
             codes = [[generator.choice(palette) for _ in range(4)] for _ in range(4)]
+        elif choice < 0.75:
+            # neighbouring codes, so that many masks differ by a few units
+            base = generator.randrange(0x7B)
+            codes = [[(base + generator.randrange(4)) | generator.choice((0, 0x80)) for _ in range(4)] for _ in range(4)]
         else:
             codes = [[model.from_float(generator.gauss(0.0, 1.0)) for _ in range(4)] for _ in range(4)]
         blocks.append(codes)

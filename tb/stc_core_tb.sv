@@ -25,7 +25,7 @@ module stc_core_tb;
   localparam logic [15:0] LINE_TAG = 16'hA5C3;
   localparam int MAX_BEATS = 512;
   localparam int MAX_RESULTS = 512;
-  localparam int MAX_PRUNE = 256;
+  localparam int MAX_PRUNE = 1024;
 
   localparam int AXI_TIMEOUT = 200;       // aclk cycles for one handshake
   localparam int RESULT_LATENCY = 40;
@@ -236,6 +236,7 @@ module stc_core_tb;
   int  reads_taken;
   longint write_taken_acycle;
   longint read_taken_acycle;
+  bit  read_while_busy;                   // a block of results was still due when the read was taken
 
   // bench counters since the last clear
   int  count_beats;
@@ -364,6 +365,7 @@ module stc_core_tb;
         r_owed = r_owed + 1;
         reads_taken = reads_taken + 1;
         read_taken_acycle = acycle;
+        read_while_busy = job_running && op_seen_ready && job_results_left >= 16 && rst_n_low == 0;
       end
     end
     if (!aresetn) begin
@@ -821,12 +823,19 @@ module stc_core_tb;
     int waited;
     int limit;
     logic [31:0] status;
-    waited = 0;
+    longint started;
+    started = cycle;
     limit = 400 + 8 * op_count * (1 + rx_credit_gap) + 40 * rx_free_delay * op_count / op_per_block;
+
+    // STATUS is polled while the job runs and must show BUSY alone.
     while (op_taken < op_count || job_results_left > 0 || expected.size() > 0) begin
-      wait_clk(1);
-      waited = waited + 1;
-      if (waited > limit) begin
+      if (job_results_left >= 32) begin
+        reg_read(STATUS, status);
+        if (read_while_busy && status[1:0] != 2'b01) fail($sformatf("%s: STATUS reads 0x%08h while results are due", what, status));
+      end else begin
+        wait_clk(1);
+      end
+      if (cycle - started > longint'(limit)) begin
         fail($sformatf("%s: %0d of %0d beats taken, %0d result beats missing", what, op_taken, op_count, expected.size() + job_results_left));
       end
     end
@@ -923,6 +932,7 @@ module stc_core_tb;
     reads_taken = 0;
     write_taken_acycle = 0;
     read_taken_acycle = 0;
+    read_while_busy = 1'b0;
     aw_held = 1'b0;
     w_held = 1'b0;
     aw_held_addr = '0;
