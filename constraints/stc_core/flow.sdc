@@ -14,7 +14,7 @@ source constraints/stc_core/ports.sdc
 # flow to buffer their fanout within one clk cycle.
 set_input_delay 0 {*}$clk_outside [get_ports {scan_en test_mode}]
 
-# Shift runs at 10 ns, so the chain ends get no at-speed budget here, only the
-# minimum delay that shift hold is signed off with.
-set scan_delay 0
+# As in func. Shift runs at 10 ns and only shares the minimum delay, which
+# hold repair needs.
+set scan_delay 330
 source constraints/stc_core/scan.sdc

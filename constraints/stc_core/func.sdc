@@ -14,7 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/stc_core/ports.sdc
 
 # With scan_en at 0 the chains move nothing, but their ends still reach the
-# tiles' scan pins. A zero delay against the mean arrival keeps them timed
-# without an at-speed budget of their own.
-set scan_delay 0
+# tiles' scan pins. They sit beside the operand and result pins and get the
+# operand budget.
+set scan_delay 330
 source constraints/stc_core/scan.sdc
