@@ -232,8 +232,6 @@ module stc_core_tb;
   int  job_results_left;
   int  starts_taken;
   int  clears_taken;
-  int  writes_taken;
-  int  reads_taken;
   longint write_taken_acycle;
   longint read_taken_acycle;
   bit  read_while_busy;                   // a block of results was still due when the read was taken
@@ -274,7 +272,6 @@ module stc_core_tb;
 
   task automatic take_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
     int depth;
-    writes_taken = writes_taken + 1;
     write_taken_acycle = acycle;
     case (addr[11:2])
       CONTROL[11:2]: begin
@@ -363,7 +360,6 @@ module stc_core_tb;
       if (s_axi_arvalid && s_axi_arready) begin
         if (r_owed != 0) fail("read taken before the previous data was accepted");
         r_owed = r_owed + 1;
-        reads_taken = reads_taken + 1;
         read_taken_acycle = acycle;
         read_while_busy = job_running && op_seen_ready && job_results_left >= 16 && rst_n_low == 0;
       end
@@ -616,7 +612,6 @@ module stc_core_tb;
   int  rx_occupancy;
   int  rx_gap_left;
   longint res_last_edge;
-  longint res_block_start_edge;
   int  latency_last;                      // from the last operand beat to the first result beat
 
   always @(negedge clk) begin
@@ -641,7 +636,6 @@ module stc_core_tb;
     if (item.beat == 0) begin
       latency_last = int'(cycle - item.last_edge);
       if (latency_last > RESULT_LATENCY) fail($sformatf("block %0d first result %0d cycles after its last beat", item.block, latency_last));
-      res_block_start_edge = cycle;
     end else if (cycle != res_last_edge + 1) begin
       fail($sformatf("block %0d result beat %0d not in the cycle after the previous one", item.block, item.beat));
     end
@@ -928,8 +922,6 @@ module stc_core_tb;
     shadow_blocks = 32'd1;
     starts_taken = 0;
     clears_taken = 0;
-    writes_taken = 0;
-    reads_taken = 0;
     write_taken_acycle = 0;
     read_taken_acycle = 0;
     read_while_busy = 1'b0;
@@ -969,7 +961,6 @@ module stc_core_tb;
     rx_occupancy = 0;
     rx_gap_left = 0;
     res_last_edge = 0;
-    res_block_start_edge = 0;
     latency_last = 0;
     prune_due.delete();
     prune_enable = 1'b0;
@@ -1066,7 +1057,7 @@ module stc_core_tb;
     load_case("odd");
     run_job(0, 3, "random bubbles");
 
-    // Enough blocks to carry into bit 6 of the block count
+    // LONG JOB
     op_bubble_percent = 5;
     op_bubble_edges = 1'b0;
     load_case("workload");
