@@ -11,13 +11,15 @@ include flow/stc_core/rules.mk
 include scripts/checks.mk
 
 # FUNCTION
-# The bench, design description and locked limits of both levels.
-FUNCTION_CHECKS ?= lock,design,bench
+# The bench, its mutants, the design description and the locked limits of
+# both levels.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 6
 
-.PHONY: function
-function:
-	signoff run signoff/stc_tile.toml --only $(FUNCTION_CHECKS) --out build/ci/stc_tile-function
-	signoff run signoff/stc_core.toml --only $(FUNCTION_CHECKS) --out build/ci/stc_core-function
+.PHONY: check-function
+check-function:
+	signoff run signoff/stc_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/stc_tile-function
+	signoff run signoff/stc_core.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/stc_core-function
 
 # FLOORPLAN CHECKS
 # Each check runs on the real database and then on a copy spoiled in memory,
@@ -56,7 +58,7 @@ ci-dirs:
 	mkdir -p build/ci
 
 ci: ci-dirs
-	$(MAKE) function
+	$(MAKE) check-function
 	$(MAKE) stc_tile-gp
 	$(MAKE) check-floorplan-tile
 	$(MAKE) early-tile
