@@ -53,9 +53,11 @@ stc_tile-place: stc_tile-gp
 define stc_tile_views
 	@$(STC_TILE_STAGE) $(1) $(2) \
 	  "$(STC_TILE_COMMON) $(STC_TILE_VIEW_INPUTS)" \
-	  "$(3)/stc_tile.lef $(3)/stc_tile_slow.lib $(3)/stc_tile_fast.lib" \
+	  "$(3)/stc_tile.lef $(3)/stc_tile_slow.lib $(3)/stc_tile_typical.lib $(3)/stc_tile_fast.lib" \
 	  bash -c '$(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_slow \
 	      STC_TILE_VIEW_CORNER=slow STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3) \
+	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_typical \
+	      STC_TILE_VIEW_CORNER=typical STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3) \
 	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_fast \
 	      STC_TILE_VIEW_CORNER=fast STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3)'
 endef
@@ -82,14 +84,17 @@ stc_tile-route: stc_tile-grt
 	  "$(STC_TILE_RESULTS)/5_route.odb $(STC_TILE_RESULTS)/5_route.sdc" \
 	  $(STC_TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final stage ends with each corner timed on its own extracted parasitics.
+# The final stage ends with each sign-off mode timed at both corners on the
+# extracted parasitics.
 stc_tile-final: stc_tile-route
 	@$(STC_TILE_STAGE) final route \
-	  "$(STC_TILE_COMMON) flow/stc_tile/final_timing.tcl flow/stc_tile/reports.tcl" \
+	  "$(STC_TILE_COMMON) $(addprefix constraints/stc_tile/,func.sdc shift.sdc) \
+	   flow/stc_tile/final_timing.tcl flow/stc_tile/reports.tcl" \
 	  "$(STC_TILE_RESULTS)/6_final.odb $(STC_TILE_RESULTS)/6_final.gds $(STC_TILE_RESULTS)/6_final.spef \
-	   $(STC_TILE_REPORTS)/6_stc_tile_timing.rpt" \
+	   $(STC_TILE_REPORTS)/6_stc_tile_timing_func.rpt $(STC_TILE_REPORTS)/6_stc_tile_timing_shift.rpt" \
 	  bash -c '$(STC_TILE_ORFS) do-finish do-gds \
-	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/final_timing.tcl RUN_LOG_NAME_STEM=6_stc_tile_timing'
+	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_func STC_TILE_MODE=func \
+	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_shift STC_TILE_MODE=shift'
 
 stc_tile-final-views: stc_tile-final
 	$(call stc_tile_views,final_views,final,$(STC_TILE_FINAL_VIEWS))
