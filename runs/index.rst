@@ -26,3 +26,23 @@ Every run that decided something has a record beside this table. Timing is at th
      - -
      - 2,543.6
      - c4fccfa
+   * - :doc:`stc_tile-02-cts`
+     - stc_tile
+     - clock tree
+     - +5.3
+     - 0
+     - +10.0
+     - -
+     - -
+     - 2,651.8
+     - 16fe8d8
+   * - :doc:`stc_tile-03-route`
+     - stc_tile
+     - final, GDS
+     - +13.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 2,654.0
+     - 2e3dd9c
