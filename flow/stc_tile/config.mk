@@ -24,6 +24,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner is only for the top's views.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # The platform assigns DONT_USE_CELLS after this file is read, so only an
 # override holds. DFFHQx4 is barred because it has no scan twin. SDF cells stay
