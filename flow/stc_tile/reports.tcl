@@ -24,9 +24,9 @@ proc stc_tile_timing_report {file stage} {
 # CLOCK ARRIVALS
 # Insertion delay at each corner, and how far the registers on port paths sit
 # from the mean arrival that the port budgets count from. The arrivals are
-# measured as the SDC's helper measures them, midway between early and late.
+# measured as the port budgets measure them, midway between early and late.
 proc stc_tile_clock_report {file} {
-  # The SDC that the flow writes back no longer sources the helper.
+  # The SDC that the flow writes back no longer reads the arrival procedures.
   if {[info commands ::clock_arrival::latencies] eq ""} {
     source /opt/signoff/sdc.tcl
   }
