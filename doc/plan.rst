@@ -204,6 +204,38 @@ The top's ports by edge:
 
 ``clk`` enters at the middle of the west edge. An H-tree over the array reaches the 16 tile clock pins, which sit at the same place on every tile, and the band registers get branches that match the tile pins' latency plus the tile's own insertion delay. Skew is held to 100 ps across both levels, checked by flat timing. Neighbouring tiles exchange 215 bits west to east and 256 north to south, flop to flop, so their clock pins must agree within 15 ps at FF.
 
+Sizes
+-----
+
+The first synthesis of each level set the sizes below (runs stc_tile-01 and stc_tile-03 for the tile, and the top's first placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Flip-flops
+     - Cell area
+     - Placed cells
+   * - ``stc_tile``
+     - 19,480
+     - 1,650
+     - 2,377 um2 synthesized, 2,631 um2 routed
+     - 20,899 routed
+   * - ``stc_core``, own logic
+     - 41,513
+     - 9,446
+     - about 5,600 um2 synthesized
+     - about 42,000
+
+The tile has 1,650 flip-flops against the 1,984 that 32 chains of 62 allow. Its core side is sqrt(2,377 x 1.15 / 0.54) = 71.1 um, rounded up to 71.28 um on the placement grid, and a margin of four rows on each side gives a die of 73.44 um. The routed tile grew by 10.7% over its synthesized area rather than 15%, so its final utilization is 52.2% against the 54% target.
+
+The top's own logic is larger than the 18,000 cells of the first estimate and the 30,000 of the plan: the pruning unit alone is about 16,000 cells and 2,100 flip-flops, and the skew and route pipelines hold 4,200 flip-flops.
+
+COLUMNS is 4. Sixteen tiles of 20,899 cells and the top's 42,000 make about 376,000 placed cells, and three columns would make about 293,000, so four columns come nearest the planned 402,000. Four columns also give the 1,024 dense MACs per cycle that the workload measures.
+
+With 73.44 um tiles and 10 um channels the array is 4 x 73.44 + 3 x 10 = 323.8 um square. Bands of about 50 um (north), 44 um (west), 29 um (east) and 26 um (south), rounded to the grid, give a die of 395.8 um square (0.157 mm2).
+
 Power
 -----
 
