@@ -46,3 +46,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 2,654.0
      - 2e3dd9c
+   * - :doc:`stc_core-01-place`
+     - stc_core
+     - placement with setup repair
+     - -113.9
+     - -1,497
+     - +11.0
+     - -
+     - -
+     - 16 tiles and 41,513 cells of its own
+     - c6c8c8e

@@ -19,7 +19,7 @@ STC_CORE_COMMON := $(STC_CORE_CONFIG) flow/stc_core/sources.mk flow/stc_core/mod
 STC_CORE_TILE := $(STC_CORE_TILE_LEF) $(STC_CORE_TILE_SLOW_LIB) $(STC_CORE_TILE_FAST_LIB)
 STC_CORE_FLOORPLAN_HOOKS := $(addprefix flow/stc_core/,die.tcl floorplan.tcl scan_swap.tcl pdn.tcl \
   floorplan_checks.tcl checks.tcl)
-STC_CORE_PLACE_HOOKS := $(addprefix flow/stc_core/,scan_stitch.tcl place_checks.tcl checks.tcl)
+STC_CORE_PLACE_HOOKS := $(addprefix flow/stc_core/,scan_stitch.tcl repair.tcl place_checks.tcl checks.tcl)
 
 .PHONY: stc_core-synth stc_core-floorplan stc_core-place
 
@@ -41,7 +41,9 @@ stc_core-floorplan: stc_core-synth
 	  "$(STC_CORE_RESULTS)/2_floorplan.odb $(STC_CORE_RESULTS)/2_floorplan.sdc" \
 	  $(STC_CORE_ORFS) do-floorplan
 
-# Placement ends with each mode's constraints checked and timed at SS.
+# Setup repair runs before detailed placement (repair.tcl), so the placement
+# checks cover the repaired netlist. Placement ends with each mode's
+# constraints checked and timed at SS.
 stc_core-place: stc_core-floorplan
 	$(STC_CORE_STAGE) place floorplan \
 	  "$(STC_CORE_COMMON) $(STC_CORE_PLACE_HOOKS)" \
