@@ -2,27 +2,33 @@
 
 Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerator. It computes an 8x8 FP32 block C = W x A over a reduction depth of 256 to 4,096, with compressed OCP E4M3 weights (two nonzeros in every group of four, 2-bit indices) and dense E4M3 activations, exact 50-bit accumulation and one FP32 rounding. A pruning unit turns dense 4x4 weight blocks into transposable 2:4 form. The core is built in ASAP7 at 1.2 GHz as 16 copies of the hardened tile `stc_tile` in a 4x4 array under the control top `stc_core`, which holds the AXI4-Lite registers, sequencer, skew registers, converters and the pruning unit.
 
-![stc_tile after placement](runs/pictures/stc_tile-01-place.png)
+![stc_core after placement](runs/pictures/stc_core-01-place.png)
 
-The picture is the placed tile of run stc_tile-01 (73.44 um square): activation entry registers along the north edge, weight entry registers along the west edge, product and carry-save registers in the middle and the accumulators towards the south.
+The picture is the placed top of run stc_core-01 (395.8 um square): the 16 tiles in the south-east, the weight skew registers in the west band (red), the activation route pipeline in the north band (orange), the pruning unit in the south (yellow), the result stage in the east band (violet), and the sequencer and AXI slave in the middle of the north edge (green, cyan).
 
-**Status: not signed off.** The tile and the top are synthesized and placed at full size. Clock trees, routing and the sign-off run are not done yet. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-03). The top `stc_core` is synthesized and placed at full size and misses 1.2 GHz at placement by 114 ps. It has no clock tree, routing or sign-off run yet. Every open item is listed in `signoff/pending`. Figures below come from commit 88a02d6 and the runs named.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| core clock | 1.2 GHz (833 ps) | tile placed, WNS +3.1 ps at SS | runs/stc_tile-01-place |
-| AXI4-Lite clock | 600 MHz, synchronous | top constraints only | |
-| throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload`, commit 99a49f2 |
-| setup at SS, hold at SS and FF | no negative slack | not routed yet | |
-| clock skew across both levels | 100 ps | not built yet | |
-| hold buffers | under 8% of cell area | not built yet | |
-| SLVT share | at most 28% of cells | tile 23.7% placed | runs/stc_tile-01-place |
-| scan chains | tile at most 62, core at most 250 | tile 32 chains of 51 to 52 | `make check-scan-tile` |
-| tile floorplan | square, 54% utilization | 73.44 um square, 50.1% placed | runs/stc_tile-01-place |
-| static IR drop | 3% per rail (tile 1%, top 2%) | not measured | |
-| placed cells | about 402,000 | tile 19,842 placed, x 16 = 317,472 | runs/stc_tile-01-place |
+| core clock, tile | 1.2 GHz (833 ps), setup at SS | +13.7 ps routed, extracted | stc_tile-03, sign-off |
+| core clock, top | 1.2 GHz, setup at SS | -113.9 ps placed, ideal clocks | stc_core-01 |
+| hold, tile | SS and FF | +8.2 ps SS, +7.2 ps FF | stc_tile-03, sign-off |
+| AXI4-Lite clock | 600 MHz, synchronous | top placed with no aclk miss | stc_core-01 |
+| throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
+| skew | 100 ps across the hierarchy | tile 29.7 ps; top not built | stc_tile-03 |
+| hold buffers | under 8% of cell area | tile 1.72% | stc_tile-03 |
+| SLVT share | at most 28% of cells | tile 23.2% | stc_tile-03 |
+| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52, top 41 chains | `make check-scan-tile`, stc_core-01 |
+| clock gating | accumulators and drain | 6 gates per tile (accumulators, shadows) | stc_tile-01 |
+| tile floorplan | square, 54% utilization | 73.44 um square, 52.2% routed (open) | stc_tile-03 |
+| top floorplan | square, channels at most 10 um | 395.82 um square, 10 um channels | stc_core-01 |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.23% fed at via-stack points; top not run | stc_tile-03, sign-off |
+| placed cells | about 402,000 | 16 x 20,899 + about 42,000 = about 376,000 | stc_tile-03, stc_core-01 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 28 of 30, 18 of 20 at the top | sign-off function checks |
+
+The bench's sign-off runs at both levels pass on the RTL, and the tile passes every check of the sign-off command, gate-level simulation, equivalence, DRC and LVS included.
 
 ## Layout of the repository
 
