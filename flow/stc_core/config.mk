@@ -47,5 +47,6 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/stc_core/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/stc_core/repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/stc_core/place_checks.tcl
 export SKIP_REPORT_METRICS = 1

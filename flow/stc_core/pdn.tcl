@@ -10,17 +10,20 @@ global_connect
 #   M8 and M9, 1.6 um straps 8 um apart on each net, 0.35 ohm/sq, a bump every
 #   fifth strap: a resistor mesh of one 40 um cell gives 5.0 mV, 10 um apart 5.8 mV
 #   M7, 0.544 um straps 10.8 um apart, 0.39 ohm/sq, fed by M8 every 8 um: 0.3 mV
-#   bands: M6 and M5 straps 10.8 um apart and the M1 and M2 rails, at a third of
-#   the array's load: 2 mV, and the via stacks from M2 to M5 about 1 mV
-# which leaves about 5 mV of the budget. The M7 straps also give every M6 strap
-# of a tile a via stack at least every 10.8 um, inside the 20 um that the tile's
-# own drop assumes.
+# In the bands the M5 straps stand 2.16 um apart and the M6 straps 5.4 um on
+# each net. At 10.8 um for both, the placed pruning unit's corner dropped 79 mV
+# with every M9 strap fed, because its rails and the thin M5 straps carry the
+# current of a dense corner a long way. As set here the worst drop is 13.8 mV
+# there, 7 mV at the tiles' pins and 0.6 mV on average (0.45 W in the tiles,
+# 50 mW in the cells by area). The M7 straps also give every M6 strap of a tile
+# a via stack at least every 10.8 um, inside the 20 um that the tile's own drop
+# assumes.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
