@@ -28,7 +28,7 @@ The picture is the placed top of run stc_core-01 (395.8 um square): the 16 tiles
 | placed cells | about 402,000 | 16 x 20,899 + about 42,000 = about 376,000 | stc_tile-03, stc_core-01 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 28 of 30, 18 of 20 at the top | sign-off function checks |
 
-The bench's sign-off runs at both levels pass on the RTL, and the tile passes every check of the sign-off command, gate-level simulation, equivalence, DRC and LVS included.
+The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. Its DRC check ran on 36 of the 64 windows of 10 um that the command samples (two more seeds also passed), so part of the tile was not checked by DRC.
 
 ## Layout of the repository
 
