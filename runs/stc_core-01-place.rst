@@ -43,7 +43,7 @@ The first placement missed by 447 ps. The worst paths ran from ``prune_in_valid`
    op_valid       -> u_sequencer.beat_count[31]    -314.4
    op_valid       -> u_sequencer.stall_count[30]   -309.9
 
-Every counter now counts registered events (commit b183391). The next placement then missed by 382 ps inside the pruning unit, on the final compare of the tournament (``u_prune.second_carry_s5`` to ``u_prune.mask_s6``), mapped mostly in RVT and timed before any setup repair. We added the flow's own setup repair after detailed placement (the stock step ``3_6_place_repair_timing``, whose result stands as ``3_place``), which resized and swapped the pruning paths to meet.
+Every counter now counts registered events (commit b183391). The next placement then missed by 382 ps inside the pruning unit, on the final compare of the tournament (``u_prune.second_carry_s5`` to ``u_prune.mask_s6``), mapped mostly in RVT and timed before any setup repair. We added setup repair at placement, which resized and swapped the pruning paths to meet. It first ran as the flow's stock step after detailed placement (``3_6_place_repair_timing``, -113.9 ps) and now runs before detailed placement in the resize stage's hook (commit 7fffeba, -113.8 ps), so the placement checks cover its result.
 
 .. list-table::
    :header-rows: 1
