@@ -27,6 +27,7 @@
     "rtl/stc_fp32_convert.sv",
     "rtl/stc_result_stage.sv",
     "rtl/stc_sequencer.sv",
+    "rtl/stc_event_counters.sv",
     "rtl/stc_core.sv"
   ],
   "inc": [],

@@ -64,7 +64,10 @@ Top
      - DEPTH, BLOCKS, command toggles, read mux
      - ``aclk``
    * - sequencer
-     - job start from the toggle, K and block count copied at start, beat counting, first and last tags, ``op_ready``, credit reservation, status and counters
+     - job start from the toggle, K and block count copied at start, beat counting, first and last tags, ``op_ready``, credit reservation, status, registered events
+     - ``clk``
+   * - event counters
+     - the five 32-bit counters that the AXI registers read, counting the sequencer's registered events
      - ``clk``
    * - input and skew registers
      - registers at the pins, weight skew per tile row, activation route pipeline and skew per tile column
@@ -159,7 +162,7 @@ The 25 ps minimum input delay is the neighbour's fastest clock-to-output and wir
 Floorplan
 ---------
 
-The tile is square. Its side is the placed cell area times 1.15 (clock tree, repair and hold buffers) over the 54% utilization target, and the 54% is measured on the final layout. Every bus leaves on the edge opposite its entry, at the same offset and in the same order, so copies placed side by side in one orientation face each other's pins across the channel:
+The tile is square. Its side is the synthesized cell area times 1.107 (clock tree, repair and hold buffers) over the 54% utilization target, and the 54% is measured on the final layout. The factor is the growth that the first routed tile showed (run stc_tile-03). The 1.15 first assumed left that tile at 52.2%. Every bus leaves on the edge opposite its entry, at the same offset and in the same order, so copies placed side by side in one orientation face each other's pins across the channel:
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +183,7 @@ The tile's four window slices sit under the north pins of their windows, west to
 The top is square with the array in its south-east part and channels of 10 um between tiles. Around the array:
 
 - north band (about 50 um): the 1,024-bit activation bus from the west edge to the north edge of each tile column, with its route stages and column skew registers. Only M2, M4 and M6 run east and west, and the tiles block the top below M7, so the band needs about 40 um of horizontal tracks. The AXI pins, slave and registers sit in the middle of the north edge.
-- west band (about 40 um): input registers, weight skew registers in front of each tile row, and the sequencer beside ``op_valid`` and ``op_ready``.
+- west band (about 40 um): input registers, weight skew registers in front of each tile row, and the sequencer beside ``op_valid`` and ``op_ready``. The placer still pulls most of the sequencer to the AXI registers in the middle of the north band, because more of its wires go there. Its beat state is therefore retimed, so that ``op_valid`` reaches only ``op_ready`` and the acceptance register, and the rest of the state may sit anywhere within a cycle of the pins. Its event counters are a module of their own beside the AXI registers, and only the registered event bits cross the core.
 - east band (about 25 um): the four converters in front of the tile rows' drain outputs, the result stage and the ``res_`` pins.
 - south band (about 25 um): the pruning unit, pipelined west to east between ``prune_in_`` at the south end of the west edge and ``prune_out_`` at the south end of the east edge. It grows to 45 um, with the west and east bands grown to keep the die square, if placement shows its cuts need more tracks.
 

@@ -72,6 +72,12 @@ module stc_core
   logic                                         busy;
   logic                                         done;
   logic                                         error;
+  logic                                         beat_event;
+  logic                                         block_event;
+  logic                                         result_event;
+  logic                                         stall_event;
+  logic                                         prune_event;
+  logic                                         clear_event;
   logic [31:0]                                  beat_count;
   logic [31:0]                                  block_count;
   logic [31:0]                                  result_count;
@@ -188,12 +194,29 @@ module stc_core
     .busy         (busy),
     .done         (done),
     .error        (error),
+    .beat_event   (beat_event),
+    .block_event  (block_event),
+    .result_event (result_event),
+    .stall_event  (stall_event),
+    .prune_event  (prune_event),
+    .clear_event  (clear_event),
+    .credits      (credits)
+  );
+
+  stc_event_counters u_event_counters (
+    .clk          (clk),
+    .rst_n        (clk_rst_n[SEQUENCER_RESET]),
+    .beat_event   (beat_event),
+    .block_event  (block_event),
+    .result_event (result_event),
+    .stall_event  (stall_event),
+    .prune_event  (prune_event),
+    .clear_event  (clear_event),
     .beat_count   (beat_count),
     .block_count  (block_count),
     .result_count (result_count),
     .stall_count  (stall_count),
-    .prune_count  (prune_count),
-    .credits      (credits)
+    .prune_count  (prune_count)
   );
 
   // OPERANDS

@@ -1,4 +1,4 @@
-// Job control, beat tags, result credits, status and event counters.
+// Job control, beat tags, result credits, status and registered events.
 module stc_sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,11 +24,12 @@ module stc_sequencer (
   output logic        busy,
   output logic        done,
   output logic        error,
-  output logic [31:0] beat_count,
-  output logic [31:0] block_count,
-  output logic [31:0] result_count,
-  output logic [31:0] stall_count,
-  output logic [31:0] prune_count,
+  output logic        beat_event,
+  output logic        block_event,
+  output logic        result_event,
+  output logic        stall_event,
+  output logic        prune_event,
+  output logic        clear_event,
   output logic [7:0]  credits
 );
 
@@ -39,6 +40,15 @@ module stc_sequencer (
   logic        depth_valid;
   logic        start_job;
   logic        start_error;
+  logic        start_q;
+  logic [8:0]  depth_q;
+  logic [15:0] blocks_q;
+  logic        feeding_q;
+  logic [8:0]  beats_per_block_q;
+  logic [8:0]  beats_left_q;
+  logic [15:0] blocks_left_q;
+  logic        last_before;
+  logic        last_block_before;
   logic        feeding;
   logic [8:0]  beats_per_block;
   logic [8:0]  beats_left;
@@ -46,6 +56,8 @@ module stc_sequencer (
   logic        last_block;
   logic        next_last;
   logic        credit_granted;
+  logic        granted_q;
+  logic [7:0]  credits_q;
   logic [7:0]  credits_gained;
   logic        credits_enough;
   logic        ready_if_idle;
@@ -54,12 +66,6 @@ module stc_sequencer (
   logic        block_sent;
   logic [15:0] blocks_pending;
   logic        stall;
-  logic        beat_event;
-  logic        block_event;
-  logic        result_event;
-  logic        stall_event;
-  logic        prune_event;
-  logic        clear_event;
 
   // COMMAND EDGES
   // The history always follows the toggle, so a command seen during a reset
@@ -77,56 +83,84 @@ module stc_sequencer (
   assign start_job = start_command & ~busy & depth_valid & (blocks != 16'd0);
   assign start_error = start_command & ~start_job;
 
-  // BEAT TAGS
+  // BEAT STATE
+  // The beat state is retimed. Its registers hold the state of the previous
+  // cycle, together with that cycle's acceptance, start and grant, and the
+  // current state is rebuilt from them. op_valid then reaches only op_ready and
+  // the acceptance register beside the west pins, while the state logic may
+  // sit beside the AXI registers that configure it.
   assign beat_taken = op_valid & op_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_event <= 1'b0;
+      start_q <= 1'b0;
+      feeding_q <= 1'b0;
+      beats_per_block_q <= 9'd0;
+      beats_left_q <= 9'd0;
+      blocks_left_q <= 16'd0;
+    end else begin
+      beat_event <= beat_taken;
+      start_q <= start_job;
+      feeding_q <= feeding;
+      beats_per_block_q <= beats_per_block;
+      beats_left_q <= beats_left;
+      blocks_left_q <= blocks_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    depth_q <= depth;
+    blocks_q <= blocks;
+  end
+
+  assign last_before = (beats_left_q == 9'd1);
+  assign last_block_before = (blocks_left_q == 16'd1);
+
+  always_comb begin
+    feeding = feeding_q;
+    beats_per_block = beats_per_block_q;
+    beats_left = beats_left_q;
+    blocks_left = blocks_left_q;
+    if (start_q) begin
+      feeding = 1'b1;
+      beats_per_block = depth_q;
+      beats_left = depth_q;
+      blocks_left = blocks_q;
+    end else if (beat_event) begin
+      if (last_before) begin
+        feeding = ~last_block_before;
+        beats_left = beats_per_block_q;
+        blocks_left = blocks_left_q - 16'd1;
+      end else begin
+        beats_left = beats_left_q - 9'd1;
+      end
+    end
+  end
+
+  // BEAT TAGS
   assign beat_first = (beats_left == beats_per_block);
   assign beat_last = (beats_left == 9'd1);
   assign next_last = (beats_left == 9'd2);
   assign last_block = (blocks_left == 16'd1);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      feeding <= 1'b0;
-      beats_per_block <= 9'd0;
-      beats_left <= 9'd0;
-      blocks_left <= 16'd0;
-    end else if (start_job) begin
-      feeding <= 1'b1;
-      beats_per_block <= depth;
-      beats_left <= depth;
-      blocks_left <= blocks;
-    end else if (beat_taken) begin
-      if (beat_last) begin
-        feeding <= ~last_block;
-        beats_left <= beats_per_block;
-        blocks_left <= blocks_left - 16'd1;
-      end else begin
-        beats_left <= beats_left - 9'd1;
-      end
-    end
-  end
-
   // CREDITS
-  // A granted credit is registered at the pin before it reaches the counter.
+  // A granted credit is registered at the pin before it reaches the count,
+  // and again with the retimed state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_granted <= 1'b0;
+      granted_q <= 1'b0;
+      credits_q <= 8'd0;
     end else begin
       credit_granted <= res_credit & res_link_up;
+      granted_q <= credit_granted;
+      credits_q <= credits;
     end
   end
 
-  assign credits_gained = credits + {7'd0, credit_granted};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= 8'd0;
-    end else if (beat_taken & beat_last) begin
-      credits <= credits_gained - 8'd16;
-    end else begin
-      credits <= credits_gained;
-    end
-  end
+  assign credits_gained = credits_q + {7'd0, granted_q};
+  assign credits = (beat_event & last_before) ? credits_gained - 8'd16 : credits_gained;
 
   // OPERAND READY
   // Both outcomes of the current cycle are prepared from registers, and the
@@ -186,67 +220,26 @@ module stc_sequencer (
     end
   end
 
-  // EVENT COUNTERS
-  // Events and the clear are registered before they reach the 32-bit
-  // incrementers, because prune_in_valid and op_valid arrive late from their
-  // pins and the prune pins sit at the far south end of the west edge.
+  // EVENTS
+  // Events and the clear are registered here, beside op_valid, and counted in
+  // stc_event_counters beside the AXI registers that read them. prune_in_valid
+  // and op_valid arrive late from their pins, and the prune pins sit at the far
+  // south end of the west edge.
   assign stall = busy & op_valid & ~op_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_event <= 1'b0;
       block_event <= 1'b0;
       result_event <= 1'b0;
       stall_event <= 1'b0;
       prune_event <= 1'b0;
       clear_event <= 1'b0;
     end else begin
-      beat_event <= beat_taken;
       block_event <= block_sent;
       result_event <= result_sent;
       stall_event <= stall;
       prune_event <= prune_taken;
       clear_event <= clear_command;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_event) begin
-      beat_count <= 32'd0;
-    end else if (beat_event) begin
-      beat_count <= beat_count + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_event) begin
-      block_count <= 32'd0;
-    end else if (block_event) begin
-      block_count <= block_count + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_event) begin
-      result_count <= 32'd0;
-    end else if (result_event) begin
-      result_count <= result_count + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_event) begin
-      stall_count <= 32'd0;
-    end else if (stall_event) begin
-      stall_count <= stall_count + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_event) begin
-      prune_count <= 32'd0;
-    end else if (prune_event) begin
-      prune_count <= prune_count + 32'd1;
     end
   end
 
