@@ -68,6 +68,14 @@ if {[info exists ::env(SPOIL)]} {
         [expr {[$die xMin] + 4000}] [expr {[$die yMax] - 240}] \
         [expr {[$die xMin] + 4024}] [$die yMax]
     }
+    if {[info exists ::env(ROUTED)]} {
+      set index 0
+      foreach inst [$block getInsts] {
+        if {[incr index] % 10 == 0 && ![regexp {^(FILLER|DECAP|TAP)} [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
   } else {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq "stc_tile"} {
@@ -109,7 +117,7 @@ set flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -208,7 +216,13 @@ if {$level eq "stc_tile"} {
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
   puts [format "utilization %.1f%%" $utilization]
-  if {$utilization > 54.0 || $utilization < 40.0} {
+  # The 54% target is met on the routed layout. Placement, before the clock
+  # tree and repair, may lie anywhere below it.
+  if {[info exists ::env(ROUTED)]} {
+    if {abs($utilization - 54.0) > 1.0} {
+      fail [format "routed utilization %.1f%% outside 53 to 55%%" $utilization]
+    }
+  } elseif {$utilization > 54.0 || $utilization < 40.0} {
     fail [format "placed utilization %.1f%% outside 40 to 54%%" $utilization]
   }
   if {$flops > 32 * 62} {

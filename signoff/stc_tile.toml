@@ -76,117 +76,114 @@ reason = "scan flip-flops and chains are inserted by the flow after synthesis"
 # POWER SOURCES
 # The tile is fed where the top's via stacks land on its M6 straps, at most
 # 20 um apart along each strap, so its drop includes the strap between stacks.
+# The points are written by scripts/tile_power_sources.tcl from the routed tile.
 [power]
 sources.VDD = [
-  ["M6", 6.72, 2.233],
-  ["M6", 26.72, 2.233],
-  ["M6", 46.72, 2.233],
-  ["M6", 66.72, 2.233],
-  ["M6", 6.72, 7.633],
-  ["M6", 26.72, 7.633],
-  ["M6", 46.72, 7.633],
-  ["M6", 66.72, 7.633],
-  ["M6", 6.72, 13.033],
-  ["M6", 26.72, 13.033],
-  ["M6", 46.72, 13.033],
-  ["M6", 66.72, 13.033],
-  ["M6", 6.72, 18.433],
-  ["M6", 26.72, 18.433],
-  ["M6", 46.72, 18.433],
-  ["M6", 66.72, 18.433],
-  ["M6", 6.72, 23.833],
-  ["M6", 26.72, 23.833],
-  ["M6", 46.72, 23.833],
-  ["M6", 66.72, 23.833],
-  ["M6", 6.72, 29.233],
-  ["M6", 26.72, 29.233],
-  ["M6", 46.72, 29.233],
-  ["M6", 66.72, 29.233],
-  ["M6", 6.72, 34.633],
-  ["M6", 26.72, 34.633],
-  ["M6", 46.72, 34.633],
-  ["M6", 66.72, 34.633],
-  ["M6", 6.72, 40.033],
-  ["M6", 26.72, 40.033],
-  ["M6", 46.72, 40.033],
-  ["M6", 66.72, 40.033],
-  ["M6", 6.72, 45.433],
-  ["M6", 26.72, 45.433],
-  ["M6", 46.72, 45.433],
-  ["M6", 66.72, 45.433],
-  ["M6", 6.72, 50.833],
-  ["M6", 26.72, 50.833],
-  ["M6", 46.72, 50.833],
-  ["M6", 66.72, 50.833],
-  ["M6", 6.72, 56.233],
-  ["M6", 26.72, 56.233],
-  ["M6", 46.72, 56.233],
-  ["M6", 66.72, 56.233],
+  ["M6", 6.72, 67.033],
+  ["M6", 26.72, 67.033],
+  ["M6", 46.72, 67.033],
+  ["M6", 66.72, 67.033],
   ["M6", 6.72, 61.633],
   ["M6", 26.72, 61.633],
   ["M6", 46.72, 61.633],
   ["M6", 66.72, 61.633],
-  ["M6", 6.72, 67.033],
-  ["M6", 26.72, 67.033],
-  ["M6", 46.72, 67.033],
-  ["M6", 66.72, 67.033]
+  ["M6", 6.72, 56.233],
+  ["M6", 26.72, 56.233],
+  ["M6", 46.72, 56.233],
+  ["M6", 66.72, 56.233],
+  ["M6", 6.72, 50.833],
+  ["M6", 26.72, 50.833],
+  ["M6", 46.72, 50.833],
+  ["M6", 66.72, 50.833],
+  ["M6", 6.72, 45.433],
+  ["M6", 26.72, 45.433],
+  ["M6", 46.72, 45.433],
+  ["M6", 66.72, 45.433],
+  ["M6", 6.72, 40.033],
+  ["M6", 26.72, 40.033],
+  ["M6", 46.72, 40.033],
+  ["M6", 66.72, 40.033],
+  ["M6", 6.72, 34.633],
+  ["M6", 26.72, 34.633],
+  ["M6", 46.72, 34.633],
+  ["M6", 66.72, 34.633],
+  ["M6", 6.72, 29.233],
+  ["M6", 26.72, 29.233],
+  ["M6", 46.72, 29.233],
+  ["M6", 66.72, 29.233],
+  ["M6", 6.72, 23.833],
+  ["M6", 26.72, 23.833],
+  ["M6", 46.72, 23.833],
+  ["M6", 66.72, 23.833],
+  ["M6", 6.72, 18.433],
+  ["M6", 26.72, 18.433],
+  ["M6", 46.72, 18.433],
+  ["M6", 66.72, 18.433],
+  ["M6", 6.72, 13.033],
+  ["M6", 26.72, 13.033],
+  ["M6", 46.72, 13.033],
+  ["M6", 66.72, 13.033],
+  ["M6", 6.72, 7.633],
+  ["M6", 26.72, 7.633],
+  ["M6", 46.72, 7.633],
+  ["M6", 66.72, 7.633],
+  ["M6", 6.72, 2.233],
+  ["M6", 26.72, 2.233],
+  ["M6", 46.72, 2.233],
+  ["M6", 66.72, 2.233]
 ]
 sources.VSS = [
-  ["M6", 6.72, 1.593],
-  ["M6", 26.72, 1.593],
-  ["M6", 46.72, 1.593],
-  ["M6", 66.72, 1.593],
-  ["M6", 6.72, 6.993],
-  ["M6", 26.72, 6.993],
-  ["M6", 46.72, 6.993],
-  ["M6", 66.72, 6.993],
-  ["M6", 6.72, 12.393],
-  ["M6", 26.72, 12.393],
-  ["M6", 46.72, 12.393],
-  ["M6", 66.72, 12.393],
-  ["M6", 6.72, 17.793],
-  ["M6", 26.72, 17.793],
-  ["M6", 46.72, 17.793],
-  ["M6", 66.72, 17.793],
-  ["M6", 6.72, 23.193],
-  ["M6", 26.72, 23.193],
-  ["M6", 46.72, 23.193],
-  ["M6", 66.72, 23.193],
-  ["M6", 6.72, 28.593],
-  ["M6", 26.72, 28.593],
-  ["M6", 46.72, 28.593],
-  ["M6", 66.72, 28.593],
-  ["M6", 6.72, 33.993],
-  ["M6", 26.72, 33.993],
-  ["M6", 46.72, 33.993],
-  ["M6", 66.72, 33.993],
-  ["M6", 6.72, 39.393],
-  ["M6", 26.72, 39.393],
-  ["M6", 46.72, 39.393],
-  ["M6", 66.72, 39.393],
-  ["M6", 6.72, 44.793],
-  ["M6", 26.72, 44.793],
-  ["M6", 46.72, 44.793],
-  ["M6", 66.72, 44.793],
-  ["M6", 6.72, 50.193],
-  ["M6", 26.72, 50.193],
-  ["M6", 46.72, 50.193],
-  ["M6", 66.72, 50.193],
-  ["M6", 6.72, 55.593],
-  ["M6", 26.72, 55.593],
-  ["M6", 46.72, 55.593],
-  ["M6", 66.72, 55.593],
-  ["M6", 6.72, 60.993],
-  ["M6", 26.72, 60.993],
-  ["M6", 46.72, 60.993],
-  ["M6", 66.72, 60.993],
   ["M6", 6.72, 66.393],
   ["M6", 26.72, 66.393],
   ["M6", 46.72, 66.393],
   ["M6", 66.72, 66.393],
-  ["M6", 6.72, 71.793],
-  ["M6", 26.72, 71.793],
-  ["M6", 46.72, 71.793],
-  ["M6", 66.72, 71.793]
+  ["M6", 6.72, 60.993],
+  ["M6", 26.72, 60.993],
+  ["M6", 46.72, 60.993],
+  ["M6", 66.72, 60.993],
+  ["M6", 6.72, 55.593],
+  ["M6", 26.72, 55.593],
+  ["M6", 46.72, 55.593],
+  ["M6", 66.72, 55.593],
+  ["M6", 6.72, 50.193],
+  ["M6", 26.72, 50.193],
+  ["M6", 46.72, 50.193],
+  ["M6", 66.72, 50.193],
+  ["M6", 6.72, 44.793],
+  ["M6", 26.72, 44.793],
+  ["M6", 46.72, 44.793],
+  ["M6", 66.72, 44.793],
+  ["M6", 6.72, 39.393],
+  ["M6", 26.72, 39.393],
+  ["M6", 46.72, 39.393],
+  ["M6", 66.72, 39.393],
+  ["M6", 6.72, 33.993],
+  ["M6", 26.72, 33.993],
+  ["M6", 46.72, 33.993],
+  ["M6", 66.72, 33.993],
+  ["M6", 6.72, 28.593],
+  ["M6", 26.72, 28.593],
+  ["M6", 46.72, 28.593],
+  ["M6", 66.72, 28.593],
+  ["M6", 6.72, 23.193],
+  ["M6", 26.72, 23.193],
+  ["M6", 46.72, 23.193],
+  ["M6", 66.72, 23.193],
+  ["M6", 6.72, 17.793],
+  ["M6", 26.72, 17.793],
+  ["M6", 46.72, 17.793],
+  ["M6", 66.72, 17.793],
+  ["M6", 6.72, 12.393],
+  ["M6", 26.72, 12.393],
+  ["M6", 46.72, 12.393],
+  ["M6", 66.72, 12.393],
+  ["M6", 6.72, 6.993],
+  ["M6", 26.72, 6.993],
+  ["M6", 46.72, 6.993],
+  ["M6", 66.72, 6.993],
+  ["M6", 6.72, 1.593],
+  ["M6", 26.72, 1.593],
+  ["M6", 46.72, 1.593],
+  ["M6", 66.72, 1.593]
 ]
 

@@ -1,7 +1,8 @@
 # TILE SIZE
-# The core is square. Its area is the synthesized cell area times 1.15 for the
-# clock tree, repair and hold buffers, at the 54% utilization measured on
-# the final layout.
+# The core is square. Its area is the synthesized cell area times 1.107 for
+# the clock tree, repair and hold buffers, at the 54% utilization measured on
+# the final layout. The factor is the growth from synthesis to the routed
+# layout of run stc_tile-03; the 1.15 assumed before left the tile at 52.2%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -31,7 +32,8 @@ while {$b != 0} {
 }
 set grid [expr {$site_width / $a * $row_height}]
 
-set side [expr {sqrt($cell_area * 1.15 / 0.54)}]
+set growth 1.107
+set side [expr {sqrt($cell_area * $growth / 0.54)}]
 set core_side [expr {int(ceil($side * $dbu / $grid)) * $grid}]
 
 # A margin of four rows keeps the edge pins clear of the rows and straps.
@@ -45,5 +47,5 @@ set ::env(DIE_AREA) "0 0 [microns $die_side] [microns $die_side]"
 set ::env(CORE_AREA) "[microns $margin] [microns $margin] [microns [expr {$margin + $core_side}]] [microns [expr {$margin + $core_side}]]"
 
 utl::info FLW 902 [format "Synthesized cell area %.1f um2, %d instances." $cell_area [llength [$block getInsts]]]
-utl::info FLW 903 [format "Core side sqrt(%.1f x 1.15 / 0.54) = %.3f um, rounded to %s um." $cell_area $side [microns $core_side]]
+utl::info FLW 903 [format "Core side sqrt(%.1f x %.3f / 0.54) = %.3f um, rounded to %s um." $cell_area $growth $side [microns $core_side]]
 utl::info FLW 904 "Die side [microns $die_side] um, core area $::env(CORE_AREA)."
