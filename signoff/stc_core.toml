@@ -107,9 +107,9 @@ load_ff = 4
 # HARDENED TILE
 [[macro]]
 name = "stc_tile"
-lef = "build/stc_tile/views/stc_tile.lef"
+lef = "build/stc_tile/final_views/stc_tile.lef"
 gds = "build/stc_tile/results/asap7/stc_tile/base/6_final.gds"
-lib = { slow = "build/stc_tile/views/stc_tile_slow.lib", typical = "build/stc_tile/views/stc_tile_typical.lib", fast = "build/stc_tile/views/stc_tile_fast.lib" }
+lib = { slow = "build/stc_tile/final_views/stc_tile_slow.lib", typical = "build/stc_tile/final_views/stc_tile_typical.lib", fast = "build/stc_tile/final_views/stc_tile_fast.lib" }
 
 # RESETS
 [[crossing]]

@@ -50,3 +50,22 @@ export POST_GLOBAL_PLACE_TCL = flow/stc_core/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/stc_core/repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/stc_core/place_checks.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The tiles' views give their insertion delay as clock-tree arcs, which the
+# tree builder adds to each tile pin when it balances the registers against
+# the tiles. The port budgets count from the built tree, so timing repair waits
+# until clock_tree.tcl has read the SDC again.
+export PRE_CTS_TCL = flow/stc_core/clock_wires.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/stc_core/clock_tree.tcl
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = flow/stc_core/global_route.tcl
+export ADDITIONAL_GDS = $(STC_CORE_TILE_GDS)
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = flow/stc_core/final_report.tcl

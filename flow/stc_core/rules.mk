@@ -3,9 +3,10 @@ include flow/stc_core/sources.mk
 
 STC_CORE_WORK := build/stc_core
 STC_CORE_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/base
+STC_CORE_REPORTS := $(STC_CORE_WORK)/reports/asap7/stc_core/base
 STC_CORE_CONFIG := flow/stc_core/config.mk
 STC_CORE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(STC_CORE_CONFIG) WORK_HOME=$(STC_CORE_WORK) NUM_CORES=4
+  DESIGN_CONFIG=$(STC_CORE_CONFIG) WORK_HOME=$(STC_CORE_WORK) NUM_CORES=8
 STC_CORE_STAGE := scripts/stc_core_stage.sh
 
 # Checks one mode's constraints on a stage's database in a session of its own.
@@ -24,7 +25,7 @@ STC_CORE_PLACE_HOOKS := $(addprefix flow/stc_core/,scan_stitch.tcl repair.tcl pl
 .PHONY: stc_core-synth stc_core-floorplan stc_core-place
 
 # The netlist is also kept as 1_synth.v, the name sign-off reads.
-stc_core-synth: stc_tile-views
+stc_core-synth: stc_tile-final-views
 	$(STC_CORE_STAGE) synth "" \
 	  "$(STC_CORE_COMMON) $(STC_CORE_VERILOG_FILES) $(STC_CORE_TILE)" \
 	  "$(STC_CORE_RESULTS)/1_synth.v $(STC_CORE_RESULTS)/1_synth.odb $(STC_CORE_RESULTS)/1_synth.sdc" \
@@ -52,3 +53,39 @@ stc_core-place: stc_core-floorplan
 	    && $(call stc_core_check,flow,3_place) \
 	    && $(call stc_core_check,func,3_place) \
 	    && $(call stc_core_check,shift,3_place)'
+
+# CLOCK TREE AND ROUTING
+STC_CORE_CTS_HOOKS := $(addprefix flow/stc_core/,clock_wires.tcl clock_tree.tcl clock_arrival.tcl reports.tcl)
+STC_CORE_REPORT_HOOKS := $(addprefix flow/stc_core/,clock_arrival.tcl reports.tcl)
+
+.PHONY: stc_core-cts stc_core-grt stc_core-route stc_core-final
+
+stc_core-cts: stc_core-place
+	$(STC_CORE_STAGE) cts place \
+	  "$(STC_CORE_COMMON) $(STC_CORE_CTS_HOOKS)" \
+	  "$(STC_CORE_RESULTS)/4_cts.odb $(STC_CORE_RESULTS)/4_cts.sdc" \
+	  $(STC_CORE_ORFS) do-cts
+
+stc_core-grt: stc_core-cts
+	$(STC_CORE_STAGE) grt cts \
+	  "$(STC_CORE_COMMON) flow/stc_core/global_route.tcl $(STC_CORE_REPORT_HOOKS)" \
+	  "$(STC_CORE_RESULTS)/5_1_grt.odb $(STC_CORE_RESULTS)/5_1_grt.sdc" \
+	  $(STC_CORE_ORFS) do-5_1_grt
+
+stc_core-route: stc_core-grt
+	$(STC_CORE_STAGE) route grt \
+	  "$(STC_CORE_COMMON)" \
+	  "$(STC_CORE_RESULTS)/5_route.odb $(STC_CORE_RESULTS)/5_route.sdc" \
+	  $(STC_CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final stage merges the tile's GDS and ends with each sign-off mode timed
+# at both corners on the extracted parasitics.
+stc_core-final: stc_core-route
+	$(STC_CORE_STAGE) final route \
+	  "$(STC_CORE_COMMON) $(STC_CORE_TILE_GDS) flow/stc_core/final_report.tcl flow/stc_core/final_timing.tcl \
+	   $(STC_CORE_REPORT_HOOKS)" \
+	  "$(STC_CORE_RESULTS)/6_final.odb $(STC_CORE_RESULTS)/6_final.gds $(STC_CORE_RESULTS)/6_final.spef \
+	   $(STC_CORE_REPORTS)/6_stc_core_timing_func.rpt $(STC_CORE_REPORTS)/6_stc_core_timing_shift.rpt" \
+	  bash -c '$(STC_CORE_ORFS) do-finish do-gds \
+	    && $(STC_CORE_ORFS) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_func STC_CORE_MODE=func \
+	    && $(STC_CORE_ORFS) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_shift STC_CORE_MODE=shift'
