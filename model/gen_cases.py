@@ -194,6 +194,69 @@ def extremes():
 
 
 # PRUNING
+def top_half_counts(mask):
+    """How often each column is kept in rows 0 and 1."""
+    return tuple(((mask >> column) & 1) + ((mask >> (4 + column)) & 1) for column in range(4))
+
+
+def top_half_family(mask):
+    return {(0, 0, 2, 2): "stacked", (0, 1, 1, 2): "mixed", (1, 1, 1, 1): "split"}[tuple(sorted(top_half_counts(mask)))]
+
+
+def near_tie_candidate(generator):
+    def sign():
+        return generator.choice((0x00, 0x80))
+
+    def small():
+        return generator.randrange(0x10) | sign()
+
+    choice = generator.random()
+
+    # subnormals and the two lowest exponents
+    if choice < 0.3:
+        return [[generator.randrange(0x18) | sign() for _ in range(4)] for _ in range(4)]
+
+    # one large code among small ones
+    if choice < 0.65:
+        large = generator.randrange(0x18, 0x80)
+        return [[large | sign() if generator.random() < 0.5 else small() for _ in range(4)] for _ in range(4)]
+
+    # two neighbouring large codes among small ones
+    if choice < 0.85:
+        large = generator.randrange(0x18, 0x7F)
+        return [[generator.choice((large, large + 1)) | sign() if generator.random() < 0.6 else small() for _ in range(4)] for _ in range(4)]
+
+    # neighbouring codes anywhere in the range
+    base = generator.randrange(0x7D)
+    return [[(base + generator.randrange(3)) | sign() for _ in range(4)] for _ in range(4)]
+
+
+def near_ties(generator, per_bin=4, tries=100000):
+    """Blocks whose best mask wins by at most 4 units of 2^-9, ties included.
+
+    A block is binned either by its margin over the next mask or by its margin
+    over the best mask with other column counts in rows 0 and 1, and in both
+    cases by the bit length of the best sum, so that small differences are
+    compared at every size of sum.
+    """
+    filled = {}
+    blocks = []
+    for _ in range(tries):
+        codes = near_tie_candidate(generator)
+        ranked = model.ranked_masks(codes)
+        best_sum, best_mask = ranked[0]
+        counts = top_half_counts(best_mask)
+        margin = best_sum - ranked[1][0]
+        count_margin = best_sum - next(total for total, mask in ranked if top_half_counts(mask) != counts)
+        size = best_sum.bit_length()
+        for key in (("counts", counts, count_margin, size // 6), ("mask", top_half_family(best_mask), margin, size // 3)):
+            if key[2] <= 4 and filled.get(key, 0) < per_bin:
+                filled[key] = filled.get(key, 0) + 1
+                blocks.append(codes)
+                break
+    return blocks
+
+
 def prune_blocks():
     generator = random.Random(53)
     blocks = []
@@ -227,6 +290,9 @@ def prune_blocks():
         else:
             codes = [[model.from_float(generator.gauss(0.0, 1.0)) for _ in range(4)] for _ in range(4)]
         blocks.append(codes)
+
+    # NEAR TIES
+    blocks.extend(near_ties(random.Random(59)))
     lines = []
     for index, codes in enumerate(blocks):
         word = model.pack_prune_input(codes)

@@ -239,6 +239,14 @@ def _transposable_masks():
 
 
 MASKS = _transposable_masks()
+MASK_POSITIONS = [[position for position in range(16) if (mask >> position) & 1] for mask in MASKS]
+
+
+def ranked_masks(codes):
+    """(sum, mask) of all 90 masks, best first: larger sum, then lower mask."""
+    magnitudes = [magnitude(codes[position // 4][position % 4]) for position in range(16)]
+    sums = [(sum(magnitudes[position] for position in positions), mask) for mask, positions in zip(MASKS, MASK_POSITIONS)]
+    return sorted(sums, key=lambda item: (-item[0], item[1]))
 
 
 def prune_block(codes):

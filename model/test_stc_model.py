@@ -8,6 +8,7 @@ import sys
 import tempfile
 import unittest
 
+import gen_cases
 import stc_model as model
 
 
@@ -185,6 +186,38 @@ class Pruning(unittest.TestCase):
         word = model.prune_block(codes)
         self.assertTrue((word >> 9) & 1)
         self.assertTrue((word >> 15) & 1)
+
+
+class NearTies(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.blocks = gen_cases.near_ties(random.Random(59))
+
+    def test_margins_and_sizes(self):
+        seen = set()
+        for codes in self.blocks:
+            ranked = model.ranked_masks(codes)
+            margin = ranked[0][0] - ranked[1][0]
+            self.assertLessEqual(margin, 4)
+            self.assertEqual(ranked[0][1], model.prune_block(codes) & 0xFFFF)
+            seen.add((gen_cases.top_half_family(ranked[0][1]), margin))
+        self.assertEqual(len(seen), 15)
+        self.assertGreaterEqual(max(model.ranked_masks(codes)[0][0] for codes in self.blocks).bit_length(), 19)
+
+    def test_spoiled_searches_differ(self):
+        # ties to the highest mask, and a compare one unit short
+        highest = 0
+        short = 0
+        for codes in self.blocks:
+            ranked = model.ranked_masks(codes)
+            best_sum, best_mask = ranked[0]
+            if max(mask for total, mask in ranked if total == best_sum) != best_mask:
+                highest += 1
+            if min(mask for total, mask in ranked if total >= best_sum - 1) != best_mask:
+                short += 1
+        self.assertGreater(highest, 100)
+        self.assertGreater(short, 100)
 
 
 class Cases(unittest.TestCase):

@@ -25,7 +25,7 @@ module stc_core_tb;
   localparam logic [15:0] LINE_TAG = 16'hA5C3;
   localparam int MAX_BEATS = 512;
   localparam int MAX_RESULTS = 512;
-  localparam int MAX_PRUNE = 1024;
+  localparam int MAX_PRUNE = 4096;
 
   localparam int AXI_TIMEOUT = 200;       // aclk cycles for one handshake
   localparam int RESULT_LATENCY = 40;
