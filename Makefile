@@ -11,9 +11,9 @@ include flow/stc_core/rules.mk
 include scripts/checks.mk
 
 # FUNCTION
-# The bench, its mutants, the design description and the locked limits of
+# The bench, its coverage and mutants, the design description and the locked limits of
 # both levels.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 6
 
 .PHONY: check-function
@@ -49,8 +49,9 @@ check-floorplan-core: stc_core-place
 early-tile: stc_tile-gp
 	signoff run signoff/stc_tile.toml --early $(STC_TILE_RESULTS)/3_3_place_gp.odb --out build/ci/stc_tile-early
 
-early-core: stc_core-synth
-	signoff run signoff/stc_core.toml --early $(STC_CORE_RESULTS)/1_synth.v --out build/ci/stc_core-early
+early-core: stc_core-synth-early
+	signoff run signoff/stc_core.toml --early $(STC_CORE_EARLY_RESULTS)/1_synth.v -D tile_views=views \
+	  --out build/ci/stc_core-early
 
 # CI
 .PHONY: ci ci-dirs

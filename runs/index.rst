@@ -56,3 +56,23 @@ Every run that decided something has a record beside this table. Timing is at th
      - -
      - 16 tiles and 41,513 cells of its own
      - c6c8c8e
+   * - :doc:`stc_tile-04-route`
+     - stc_tile
+     - final, GDS, sign-off
+     - +4.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2,630.9
+     - 612817c
+   * - :doc:`stc_core-02-place`
+     - stc_core
+     - placement with setup repair
+     - -21.4
+     - -36.4
+     - +11.4
+     - -
+     - -
+     - 16 tiles and 7,083 of its own
+     - 5836f45

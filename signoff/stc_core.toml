@@ -5,6 +5,10 @@ patience = 4
 # aclk is clk divided by two outside the core, rising with every second clk edge
 related_clocks = [["clk", "aclk"]]
 
+# The routed tile's views; CI's early run reads the placed tile's.
+[vars]
+tile_views = "final_views"
+
 [files]
 synth = "build/stc_core/results/asap7/stc_core/base/1_synth.v"
 odb = "build/stc_core/results/asap7/stc_core/base/6_final.odb"
@@ -107,9 +111,9 @@ load_ff = 4
 # HARDENED TILE
 [[macro]]
 name = "stc_tile"
-lef = "build/stc_tile/final_views/stc_tile.lef"
+lef = "build/stc_tile/$tile_views/stc_tile.lef"
 gds = "build/stc_tile/results/asap7/stc_tile/base/6_final.gds"
-lib = { slow = "build/stc_tile/final_views/stc_tile_slow.lib", typical = "build/stc_tile/final_views/stc_tile_typical.lib", fast = "build/stc_tile/final_views/stc_tile_fast.lib" }
+lib = { slow = "build/stc_tile/$tile_views/stc_tile_slow.lib", typical = "build/stc_tile/$tile_views/stc_tile_typical.lib", fast = "build/stc_tile/$tile_views/stc_tile_fast.lib" }
 
 # RESETS
 [[crossing]]

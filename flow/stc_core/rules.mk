@@ -36,6 +36,29 @@ stc_core-synth: stc_tile-final-views
 	    && $(call stc_core_check,func,1_synth) \
 	    && $(call stc_core_check,shift,1_synth)'
 
+# CI's synthesis for signoff --early, in a folder of its own, reads the placed
+# tile's views so that CI need not route the tile. The tile is a black box to
+# synthesis, so the netlist is the same as with the routed views.
+STC_CORE_EARLY_WORK := build/stc_core_early
+STC_CORE_EARLY_RESULTS := $(STC_CORE_EARLY_WORK)/results/asap7/stc_core/base
+STC_CORE_EARLY_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(STC_CORE_CONFIG) WORK_HOME=$(STC_CORE_EARLY_WORK) NUM_CORES=8 \
+  STC_CORE_TILE_VIEWS=$(STC_TILE_VIEWS)
+stc_core_early_check = $(STC_CORE_EARLY_ORFS) run RUN_SCRIPT=flow/stc_core/mode_check.tcl \
+  RUN_LOG_NAME_STEM=$(2)_$(1) STC_CORE_MODE=$(1) STC_CORE_DATABASE=$(2)
+
+.PHONY: stc_core-synth-early
+stc_core-synth-early: stc_tile-views
+	$(STC_CORE_STAGE) synth_early "" \
+	  "$(STC_CORE_COMMON) $(STC_CORE_VERILOG_FILES) $(addprefix $(STC_TILE_VIEWS)/,stc_tile.lef stc_tile_slow.lib stc_tile_fast.lib)" \
+	  "$(STC_CORE_EARLY_RESULTS)/1_synth.v $(STC_CORE_EARLY_RESULTS)/1_synth.odb" \
+	  bash -c 'rm -f $(STC_CORE_EARLY_RESULTS)/clock_period.txt \
+	    && $(STC_CORE_EARLY_ORFS) do-yosys-canonicalize do-yosys do-1_synth \
+	    && cp $(STC_CORE_EARLY_RESULTS)/1_2_yosys.v $(STC_CORE_EARLY_RESULTS)/1_synth.v \
+	    && $(call stc_core_early_check,flow,1_synth) \
+	    && $(call stc_core_early_check,func,1_synth) \
+	    && $(call stc_core_early_check,shift,1_synth)'
+
 stc_core-floorplan: stc_core-synth
 	$(STC_CORE_STAGE) floorplan synth \
 	  "$(STC_CORE_COMMON) $(STC_CORE_FLOORPLAN_HOOKS)" \
