@@ -210,7 +210,7 @@ The top's ports by edge:
 Sizes
 -----
 
-The first synthesis of each level set the sizes below (runs stc_tile-01 and stc_tile-03 for the tile, and the top's first placement).
+The first synthesis of each level set the sizes below (runs stc_tile-01 and stc_tile-04 for the tile, stc_core-02 for the top).
 
 .. list-table::
    :header-rows: 1
@@ -224,20 +224,20 @@ The first synthesis of each level set the sizes below (runs stc_tile-01 and stc_
      - 19,480
      - 1,650
      - 2,377 um2 synthesized, 2,631 um2 routed
-     - 20,899 routed
+     - 20,919 routed
    * - ``stc_core``, own logic
      - 41,513
-     - 9,446
-     - about 5,600 um2 synthesized
-     - about 42,000
+     - 9,479
+     - 7,083 um2 placed
+     - 48,262
 
-The tile has 1,650 flip-flops against the 1,984 that 32 chains of 62 allow. Its core side is sqrt(2,377 x 1.15 / 0.54) = 71.1 um, rounded up to 71.28 um on the placement grid, and a margin of four rows on each side gives a die of 73.44 um. The routed tile grew by 10.7% over its synthesized area rather than 15%, so its final utilization is 52.2% against the 54% target.
+The tile has 1,650 flip-flops against the 1,984 that 32 chains of 62 allow. Its core side is sqrt(2,377 x 1.107 / 0.54) = 69.8 um, rounded up to 69.93 um on the placement grid, and a margin of four rows on each side gives a die of 72.09 um (5,197 um2). The routed tile stands at 54.3% utilization.
 
 The top's own logic is larger than the 18,000 cells of the first estimate and the 30,000 of the plan: the pruning unit alone is about 16,000 cells and 2,100 flip-flops, and the skew and route pipelines hold 4,200 flip-flops.
 
-COLUMNS is 4. Sixteen tiles of 20,899 cells and the top's 42,000 make about 376,000 placed cells, and three columns would make about 293,000, so four columns come nearest the planned 402,000. Four columns also give the 1,024 dense MACs per cycle that the workload measures.
+COLUMNS is 4. Sixteen tiles of 20,919 cells and the top's 48,262 make 382,966 placed cells, and three columns would make about 295,000, so four columns come nearest the planned 402,000. Four columns also give the 1,024 dense MACs per cycle that the workload measures.
 
-With 73.44 um tiles and 10 um channels the array is 4 x 73.44 + 3 x 10 = 323.8 um square. Bands of about 50 um (north), 44 um (west), 29 um (east) and 26 um (south), rounded to the grid, give a die of 395.8 um square (0.157 mm2).
+With 72.09 um tiles and channels of 9.99 um (10 um rounded down to the tiles' pin grid) the array is 4 x 72.09 + 3 x 9.99 = 318.3 um square. Bands of about 50 um (north), 45 um (west), 31 um (east) and 26 um (south), rounded to the grid, give a die of 394.47 um square (0.156 mm2).
 
 Power
 -----

@@ -42,6 +42,7 @@ LIBERTY = [
     )
 ]
 CLOCK_GATE_MODEL = ROOT / "tests/xprop/ICGx1_ASAP7_75t_L.sv"
+TIE_MODEL = ROOT / "tests/scan/tie_cells.sv"
 TESTBENCH = ROOT / "tests/scan/stc_scan_tb.sv"
 
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -457,6 +458,7 @@ def check(level, odb_override, block_odb_override, spoil):
         work / "cells.log", 300)
     cells = read_ports(models.read_text())
     cells.update(read_ports(CLOCK_GATE_MODEL.read_text()))
+    cells.update(read_ports(TIE_MODEL.read_text()))
 
     modules = {}
     texts = {}
@@ -520,7 +522,7 @@ def check(level, odb_override, block_odb_override, spoil):
             handle.write(f"{word:0{(chains + 3) // 4}x}\n")
     (work / "dut.sv").write_text(wrapper(top, chains, setup["clocks"]))
 
-    sources = [str(models), str(CLOCK_GATE_MODEL), str(work / "stubs.v")] + [str(path) for path in netlists]
+    sources = [str(models), str(CLOCK_GATE_MODEL), str(TIE_MODEL), str(work / "stubs.v")] + [str(path) for path in netlists]
     sources += [str(work / "dut.sv"), str(TESTBENCH)]
     run(["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", "stc_scan_tb",
          f"-GCHAINS={chains}", f"-GCYCLES={cycles}", "--timescale", "1ns/1ps",

@@ -21,9 +21,9 @@ define check_pair
 	  grep '^CHECK FAIL' $(CHECKS_WORK)/$(1)-spoiled.log | sed 's/^/self-test, as expected: /'
 endef
 
-CHECKS_XPROP_INPUTS := $(wildcard rtl/*.sv) tests/xprop/stc_xprop_tb.sv tests/xprop/ICGx1_ASAP7_75t_L.sv
+CHECKS_XPROP_INPUTS := $(wildcard rtl/*.sv) tests/xprop/stc_xprop_tb.sv tests/xprop/ICGx1_ASAP7_75t_L.sv tests/scan/tie_cells.sv
 CHECKS_SCAN_INPUTS := scripts/check_scan.py scripts/check_scan.tcl tests/scan/stc_scan_tb.sv \
-  tests/xprop/ICGx1_ASAP7_75t_L.sv
+  tests/xprop/ICGx1_ASAP7_75t_L.sv tests/scan/tie_cells.sv
 
 .PHONY: check-xprop check-scan-tile check-cells-tile
 
@@ -38,3 +38,26 @@ check-scan-tile: stc_tile-place $(CHECKS_SCAN_INPUTS)
 
 check-cells-tile: stc_tile-place scripts/check_cells.tcl
 	$(call check_pair,cells-stc_tile,$(CHECKS_CELLS_TILE),SPOIL=1 $(CHECKS_CELLS_TILE),^CHECK.FAIL.slvt_percent_stc_tile: ^CHECK.FAIL.hold_area_percent_stc_tile:)
+
+# CROSS-LEVEL CHECKS
+# Flat timing with the skew across both levels, and the static drop of both
+# levels added per supply net, all from the sign-off runs of the tile and the
+# top. They need the routed top, so ci leaves them out.
+CROSS_TILE_RUN ?= build/signoff/stc_tile-full
+CROSS_CORE_RUN ?= build/signoff/stc_core-full
+CHECKS_STA := sta -threads 4 -no_init -no_splash -exit
+
+# $(1) slow or fast, $(2) the sign-off corner of its parasitics
+flat_timing = CORNER=$(1) \
+  TILE_NETLIST=$(CROSS_TILE_RUN)/layout/final.v TILE_SPEF=$(CROSS_TILE_RUN)/parasitics/$(2).spef \
+  CORE_NETLIST=$(CROSS_CORE_RUN)/layout/final.v CORE_SPEF=$(CROSS_CORE_RUN)/parasitics/$(2).spef \
+  timeout 3600 $(CHECKS_STA) scripts/flat_timing.tcl
+
+.PHONY: check-flat-timing check-ir-sum
+
+check-flat-timing: scripts/flat_timing.tcl scripts/level_skew.tcl
+	$(call check_pair,flat-timing-slow,$(call flat_timing,slow,SS),SPOIL="spef clock" $(call flat_timing,slow,SS),^CHECK.FAIL.parasitics_slow: ^CHECK.FAIL.level_skew_ns_slow: ^CHECK.FAIL.tile_tile_setup_ns_slow:)
+	$(call check_pair,flat-timing-fast,$(call flat_timing,fast,FF),SPOIL=clock $(call flat_timing,fast,FF),^CHECK.FAIL.neighbour_skew_ns_fast: ^CHECK.FAIL.level_skew_ns_fast: ^CHECK.FAIL.tile_tile_hold_ns_fast:)
+
+check-ir-sum: scripts/ir_sum.py
+	$(call check_pair,ir-sum,scripts/ir_sum.py --tile $(CROSS_TILE_RUN)/report.json --core $(CROSS_CORE_RUN)/report.json,scripts/ir_sum.py --tile $(CROSS_TILE_RUN)/report.json --core $(CROSS_CORE_RUN)/report.json --spoil $(CHECKS_WORK)/ir-sum-spoiled,^CHECK.FAIL.ir_sum_VDD:)
