@@ -21,7 +21,7 @@ define check_pair
 	  grep '^CHECK FAIL' $(CHECKS_WORK)/$(1)-spoiled.log | sed 's/^/self-test, as expected: /'
 endef
 
-CHECKS_XPROP_INPUTS := $(wildcard rtl/*.sv) tests/xprop/stc_xprop_tb.sv tests/xprop/ICGx1_ASAP7_75t_L.sv tests/scan/tie_cells.sv
+CHECKS_XPROP_INPUTS := $(wildcard rtl/*.sv) tests/xprop/stc_xprop_tb.sv tests/xprop/ICGx1_ASAP7_75t_L.sv
 CHECKS_SCAN_INPUTS := scripts/check_scan.py scripts/check_scan.tcl tests/scan/stc_scan_tb.sv \
   tests/xprop/ICGx1_ASAP7_75t_L.sv tests/scan/tie_cells.sv
 

@@ -1,9 +1,11 @@
-# Prints the [power] sources of signoff/stc_core.toml from the routed top:
-# openroad -exit -no_init -no_splash scripts/core_power_sources.tcl > sources.toml
-# with ODB in the environment. Bumps of 16 um stand 40 um apart on each net,
-# the two nets' grids offset by half a pitch in both directions. Each bump
-# feeds the net's M9 straps that run under it, at five points along each.
+# Writes the [power] sources of signoff/stc_core.toml from the top's grid:
+# openroad -exit -no_init -no_splash scripts/core_power_sources.tcl
+# with ODB and OUT, the file to write, in the environment. Bumps of 16 um
+# stand 40 um apart on each net, the two nets' grids offset by half a pitch in
+# both directions. Each bump feeds the net's M9 straps that run under it, at
+# five points along each.
 read_db $::env(ODB)
+set out [open $::env(OUT) w]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -57,8 +59,9 @@ foreach name {VDD VSS} offset {20.0 40.0} {
       incr bumps $fed
     }
   }
-  puts "# $name: $bumps bumps"
-  puts "sources.$name = \["
-  puts [join $points ",\n"]
-  puts "\]"
+  puts $out "# $name: $bumps bumps"
+  puts $out "sources.$name = \["
+  puts $out [join $points ",\n"]
+  puts $out "\]"
 }
+close $out

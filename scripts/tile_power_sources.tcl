@@ -1,9 +1,11 @@
-# Prints the [power] sources of signoff/stc_tile.toml from the routed tile:
-# openroad -exit -no_init -no_splash scripts/tile_power_sources.tcl > sources.toml
-# with ODB in the environment. The top's via stacks land on every M6 strap of
-# the tile. A point every 20 um along each strap is the sparsest feed that the
-# top's grid allows, so the tile's drop includes the strap between stacks.
+# Writes the [power] sources of signoff/stc_tile.toml from the routed tile:
+# openroad -exit -no_init -no_splash scripts/tile_power_sources.tcl
+# with ODB and OUT, the file to write, in the environment. The top's via
+# stacks land on every M6 strap of the tile. A point every 20 um along each
+# strap is the sparsest feed that the top's grid allows, so the tile's drop
+# includes the strap between stacks.
 read_db $::env(ODB)
+set out [open $::env(OUT) w]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spacing 20.0
@@ -29,7 +31,8 @@ foreach name {VDD VSS} {
   if {![llength $points]} {
     error "no M6 straps on $name"
   }
-  puts "sources.$name = \["
-  puts [join $points ",\n"]
-  puts "\]"
+  puts $out "sources.$name = \["
+  puts $out [join $points ",\n"]
+  puts $out "\]"
 }
+close $out

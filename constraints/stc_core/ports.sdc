@@ -43,8 +43,11 @@ set_output_delay -max 830 {*}$aclk_outside $axi_outputs
 set_output_delay -min 0 {*}$aclk_outside $axi_outputs
 
 # RESETS
-set_input_delay 0 {*}$clk_outside [get_ports rst_n]
-set_input_delay 0 {*}$aclk_outside [get_ports aresetn]
+# The resets have no budget to count from the tree. Their delay is taken at the
+# clock's source, so the bound below covers the wire alone and not the clock
+# latency behind the reference pin.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock aclk [get_ports aresetn]
 
 # rst_n and aresetn are asynchronous at the pins and each ends on the first
 # stage of its own two-flop synchronizer. The bound keeps that input wire short

@@ -56,8 +56,12 @@ export SKIP_REPORT_METRICS = 1
 # tree builder adds to each tile pin when it balances the registers against
 # the tiles. The port budgets count from the built tree, so timing repair waits
 # until clock_tree.tcl has read the SDC again.
-export PRE_CTS_TCL = flow/stc_core/clock_wires.tcl
+export PRE_CTS_TCL = flow/stc_core/pre_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Clusters of at most 30 sinks within 50 um, and buffers 100 um apart on the
+# trunks, gave a shorter tree with less spread than the defaults.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 -distance_between_buffers 100 -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/stc_core/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 5

@@ -35,9 +35,13 @@ proc stc_core_clock_report {file} {
     utl::info FLW 972 "Clock arrival (ps): $line"
   }
   set pins {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name==stc_tile"] -filter "name==clk"] {
-    lappend pins [get_property $pin arrival_max_rise]
-    puts $channel [format "  %-24s %9.1f" [get_full_name $pin] [lindex $pins end]]
+  foreach tile [get_cells -filter "ref_name==stc_tile"] {
+    foreach pin [get_pins -of_objects $tile] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        lappend pins [get_property $pin arrival_max_rise]
+        puts $channel [format "  %-32s %9.1f" [get_full_name $pin] [lindex $pins end]]
+      }
+    }
   }
   set line [format "%-10s %9d %9.1f %9.1f %9.1f" "tile pins" [llength $pins] [stc_core_mean $pins] \
     [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]

@@ -78,7 +78,8 @@ stc_core-place: stc_core-floorplan
 	    && $(call stc_core_check,shift,3_place)'
 
 # CLOCK TREE AND ROUTING
-STC_CORE_CTS_HOOKS := $(addprefix flow/stc_core/,clock_wires.tcl clock_tree.tcl clock_arrival.tcl reports.tcl)
+STC_CORE_CTS_HOOKS := $(addprefix flow/stc_core/,pre_cts.tcl clock_tree.tcl clock_balance.tcl tile_clock_pins.tcl \
+  clock_arrival.tcl reports.tcl)
 STC_CORE_REPORT_HOOKS := $(addprefix flow/stc_core/,clock_arrival.tcl reports.tcl)
 
 .PHONY: stc_core-cts stc_core-grt stc_core-route stc_core-final

@@ -1,0 +1,124 @@
+# CLOCK BALANCE
+# The tree builder leaves the clk sinks over 150 ps apart: its buffers cannot
+# sit over the tiles, so the branches to the thin bands, the east band most,
+# take detours. Delay buffers are added top-down, level by level, in front of
+# each branch whose latest sink lies more than one buffer below the target, so
+# every branch ends within one buffer of it. A tile's clock pin counts with the
+# tile's own insertion delay, so the tiles' registers line up with the top's.
+
+# Late insertion delay of the tile at SS, from the clock-tree arc of its view
+proc stc_core_tile_insertion {} {
+  foreach library $::env(SLOW_LIB_FILES) {
+    if {[file tail $library] ne "stc_tile_slow.lib"} {
+      continue
+    }
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    if {[regexp {max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      return $value
+    }
+  }
+  utl::error FLW 965 "No max_clock_tree_path arc found in the tile's slow view."
+}
+
+# A buffer that drives a net; dummy loads of the tree drive nothing.
+proc stc_core_is_buffer {cell} {
+  if {![regexp {^BUF} [get_property $cell ref_name]]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  return [expr {[llength $net] == 1 && $net ne "NULL"}]
+}
+
+# Latest arrival below a net, tiles counted with their insertion delay
+proc stc_core_subtree_max {net} {
+  global stc_core_max stc_core_insertion
+  set name [get_full_name $net]
+  if {[dict exists $stc_core_max $name]} {
+    return [dict get $stc_core_max $name]
+  }
+  set latest ""
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[stc_core_is_buffer $cell]} {
+      set value [stc_core_subtree_max [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
+    } else {
+      set value [get_property $pin arrival_max_rise]
+      if {[get_property $cell ref_name] eq "stc_tile"} {
+        set value [expr {$value + $stc_core_insertion}]
+      }
+    }
+    if {$value ne "" && ($latest eq "" || $value > $latest)} {
+      set latest $value
+    }
+  }
+  dict set stc_core_max $name $latest
+  return $latest
+}
+
+proc stc_core_sink_arrivals {net} {
+  global stc_core_insertion
+  set arrivals {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[stc_core_is_buffer $cell]} {
+      lappend arrivals {*}[stc_core_sink_arrivals [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
+    } else {
+      set value [get_property $pin arrival_max_rise]
+      if {[get_property $cell ref_name] eq "stc_tile"} {
+        set value [expr {$value + $stc_core_insertion}]
+      }
+      lappend arrivals $value
+    }
+  }
+  return $arrivals
+}
+
+proc stc_core_balance_clock {port fraction step} {
+  global stc_core_max stc_core_insertion
+  set stc_core_insertion [stc_core_tile_insertion]
+  set root [[[[ord::get_db_block] findBTerm $port] getNet] getName]
+
+  set arrivals [lsort -real [stc_core_sink_arrivals [get_nets $root]]]
+  set target [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
+  utl::info FLW 966 [format "%s sinks: %d from %.1f to %.1f ps, target %.1f ps with tiles at +%.1f ps." \
+    $port [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target $stc_core_insertion]
+
+  set level [list $root]
+  set added 0
+  set depth 0
+  while {[llength $level] && $depth < 30} {
+    incr depth
+    set stc_core_max [dict create]
+    set next {}
+    foreach name $level {
+      foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![stc_core_is_buffer $cell]} {
+          continue
+        }
+        set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        set latest [stc_core_subtree_max $output]
+        set count [expr {int(($target - $latest) / $step)}]
+        set location [[sta::sta_to_db_inst $cell] getLocation]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        for {set index 0} {$index < $count} {incr index} {
+          set driver_net [get_full_name [get_nets -of_objects $pin]]
+          insert_buffer -net $driver_net -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_L \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name clock_balance_[incr added] -net_name clock_balance
+        }
+        lappend next [get_full_name $output]
+      }
+    }
+    if {$added} {
+      estimate_parasitics -placement
+    }
+    set level $next
+  }
+
+  set arrivals [lsort -real [stc_core_sink_arrivals [get_nets $root]]]
+  utl::info FLW 967 [format "%s balanced with %d buffers: sinks from %.1f to %.1f ps." \
+    $port $added [lindex $arrivals 0] [lindex $arrivals end]]
+}

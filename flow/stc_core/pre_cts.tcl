@@ -1,0 +1,31 @@
+# HANDSHAKE LOGIC
+# op_valid arrives 330 ps into the cycle and ends at op_ready, the acceptance
+# register and the operand valid register. The placer pulls this logic into
+# the sequencer beside the AXI registers in the middle of the north band,
+# about 370 um away, because more of its wires go there. It is moved beside
+# the op_ pins before the tree is built and legalized there with the tree.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[$block findBTerm op_valid] getBBox]
+set x [expr {[[$block getCoreArea] xMin] + round(6.0 * $dbu)}]
+set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+set moved 0
+foreach cell [get_fanout -from [get_ports op_valid] -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {$moved < 4} {
+  utl::error FLW 969 "Only $moved cells found behind op_valid."
+}
+utl::info FLW 970 "$moved cells behind op_valid moved beside the op_ pins."
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, where the trees run on M5
+# at 19.
+set_wire_rc -clock -layer M5
