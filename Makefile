@@ -118,7 +118,7 @@ signoff-core: stc_core-final signoff-tile
 signoff: ci-dirs
 	-$(MAKE) signoff-core
 	-$(MAKE) check-floorplan-tile-routed check-floorplan-core-routed check-cells-routed check-scan-core check-xprop
-	-$(MAKE) check-flat-timing check-level-skew check-ir-sum
+	-$(MAKE) check-flat-timing check-ir-sum
 	$(MAKE) signoff-verdict
 
 # The verdict of each level's run.

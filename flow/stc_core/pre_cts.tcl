@@ -26,6 +26,6 @@ if {$moved < 4} {
 utl::info FLW 970 "$moved cells behind op_valid moved beside the op_ pins."
 
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um, where the trees run on M5
-# at 19.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um, where the trees route on
+# M6 and M7 at 12.
+set_wire_rc -clock -layer M6
