@@ -45,7 +45,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
    * - R7
      - 3,400 um2 of cells over 0.54 gives an 80 um tile, but the tree, repair and taps add 8 to 24%, so the routed utilization would be 58 to 67%.
      - medium
-     - The tile side comes from placed area x 1.15 / 0.54, and the 54% is measured on the final layout.
+     - The tile side comes from the synthesized area times the growth to routing (1.15 at first, 1.107 as measured since run stc_tile-04) over 0.54, and the 54% is measured on the final layout.
      - the floorplan script, the floorplan check in CI, and utilization measured on the routed tile
    * - R8
      - The plan's own flip-flops come to about 7,500 and the pruning unit to about 18,000 cells. A stage cut of 90 sums x 21 bits plus 128 carried bits is 2,018 bits against about 910 M4 and M6 tracks in a 25 um band.
@@ -72,3 +72,22 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - medium
      - The interface allows at most 20 ps between the two pins, and the constraints add 20 ps to setup and hold uncertainty between the clocks in both directions, in the flow and at sign-off.
      - the constraints of both modes, and sign-off ``timing`` at the top
+
+Results
+-------
+
+What the runs so far show for the findings that needed a layout:
+
+- R5: the tile's sign-off ``shift`` mode times every gated flip-flop, with hold at +12.2 ps (SS) and +7.8 ps (FF) (run stc_tile-04). The top's ``shift`` mode is timed by its flow at the tree and at global route (no hold miss), and its sign-off run is still to come.
+- R6: the tile drops 0.22% (VSS, 1.56 mV) fed at 52 points on each net, every 20 um along its M6 straps (run stc_tile-04). The top's sign-off feeds it at 16 um bumps 40 um apart on each net, and its drop and the sum of both levels are not measured yet.
+- R7: the first routed tile reached only 52.2%, because it grew 10.7% from synthesis and not 15%. With the measured growth the routed tile stands at 54.3% (run stc_tile-04), checked by ``make check-floorplan-tile-routed``.
+- R8: global routing of the top has no overflow in any layer (10.7% of the resources used, run stc_core-03), and the south band kept its 25.9 um.
+- R9: hold buffers are 1.81% of the routed tile's cell area (run stc_tile-04). The top's repair reported 2,518 hold insertions at the tree and 2,139 at global route, many of them on the activation inputs of the tiles of column 2, whose clock pins arrive about 60 ps after the others on global-route parasitics (run stc_core-03). The cell check counts 9,752 hold buffers at the top after global route, 8.88% of its cell area, over the 8% target. The neighbour clock-pin skew misses its 15 ps there as well. Flat timing of both levels has not run on a routed top yet.
+
+Mutants that no test can kill
+-----------------------------
+
+Four control mutants survive the bench, and each one is equivalent at the ports within the interface's reset rules:
+
+- A stuck-at-1 on the reset copy of tiles (0,1), (1,3) or (2,0). Every reset register of a tile copies its west or north neighbour each cycle, so a tile whose own reset is stuck empties by itself within 11 cycles, inside the 16-cycle minimum of ``rst_n``, and what it sends meanwhile goes into tiles that are in reset. The accumulators and shadows have no reset and are cleared by the next block's first beat.
+- The drain lane's reset of its word pointer. The pending and valid registers are still reset and every load clears the pointer, so a stale pointer only changes ``d_out_data`` while ``d_out_valid`` is low.

@@ -250,3 +250,8 @@ DFT
 ---
 
 Every flip-flop is a scan flip-flop. The tile has 32 chains of at most 62 flip-flops, so it may hold at most 1,984 flip-flops, and the four tiles of a row, joined by abutment from ``scan_out`` to the next ``scan_in``, form core chains of at most 248. The top's own ``clk`` flip-flops form 40 chains of at most 250 and its ``aclk`` flip-flops one more. The clock gates' test enable is ``test_mode``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5836f45, the last change being the retimed sequencer that the placed top's timing called for (run stc_core-02). Since then a change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit. Two open results may give such a reason: the beat counter's setup miss at global route, and the hold-buffer share of the top (run stc_core-03).

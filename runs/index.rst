@@ -76,3 +76,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - -
      - 16 tiles and 7,083 of its own
      - 5836f45
+   * - :doc:`stc_core-03-route`
+     - stc_core
+     - global route
+     - -105.1 (-93.6 functional)
+     - -54,702
+     - +1.4
+     - 0
+     - -
+     - 16 tiles and 8,002.6 of its own
+     - 398db91

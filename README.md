@@ -2,33 +2,35 @@
 
 Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerator. It computes an 8x8 FP32 block C = W x A over a reduction depth of 256 to 4,096, with compressed OCP E4M3 weights (two nonzeros in every group of four, 2-bit indices) and dense E4M3 activations, exact 50-bit accumulation and one FP32 rounding. A pruning unit turns dense 4x4 weight blocks into transposable 2:4 form. The core is built in ASAP7 at 1.2 GHz as 16 copies of the hardened tile `stc_tile` in a 4x4 array under the control top `stc_core`, which holds the AXI4-Lite registers, sequencer, skew registers, converters and the pruning unit.
 
-![stc_core after placement](runs/pictures/stc_core-01-place.png)
+![stc_core after global routing](runs/pictures/stc_core-03-grt.png)
 
-The picture is the placed top of run stc_core-01 (395.8 um square): the 16 tiles in the south-east, the weight skew registers in the west band (red), the activation route pipeline in the north band (orange), the pruning unit in the south (yellow), the result stage in the east band (violet), and the sequencer and AXI slave in the middle of the north edge (green, cyan).
+The picture is the top of run stc_core-03 after global routing (394.47 um square): the 16 tiles in the south-east, the weight skew registers in the west band (red), the activation route pipeline in the north band (orange), the pruning unit in the south (yellow), the result stage in the east band (violet), the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue), and the hold buffers (pink).
 
-**Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-03). The top `stc_core` is synthesized and placed at full size and misses 1.2 GHz at placement by 114 ps. It has no clock tree, routing or sign-off run yet. Every open item is listed in `signoff/pending`. Figures below come from commit 88a02d6 and the runs named.
+**Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-04). The top `stc_core` has its clock tree and global routing (run stc_core-03), misses 1.2 GHz there by 93.6 ps on one counter path and its hold-buffer share by 0.9 points, and has not reached a whole sign-off run. Every open item is listed in `signoff/pending`. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| core clock, tile | 1.2 GHz (833 ps), setup at SS | +13.7 ps routed, extracted | stc_tile-03, sign-off |
-| core clock, top | 1.2 GHz, setup at SS | -113.9 ps placed, ideal clocks | stc_core-01 |
-| hold, tile | SS and FF | +8.2 ps SS, +7.2 ps FF | stc_tile-03, sign-off |
-| AXI4-Lite clock | 600 MHz, synchronous | top placed with no aclk miss | stc_core-01 |
+| core clock, tile | 1.2 GHz (833 ps), setup at SS | +4.5 ps routed, extracted | stc_tile-04, sign-off |
+| core clock, top | 1.2 GHz, setup at SS | -21.4 ps placed; -93.6 ps (functional) at global route | stc_core-02, stc_core-03 |
+| hold, tile | SS and FF | +12.2 ps SS, +7.8 ps FF | stc_tile-04, sign-off |
+| hold, top | SS and FF | +6.0 ps SS, +1.4 ps FF at global route | stc_core-03 |
+| AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 561.9 ps, `clk` registers 555.6 ps mean at SS | stc_core-03 |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 29.7 ps; top not built | stc_tile-03 |
-| hold buffers | under 8% of cell area | tile 1.72% | stc_tile-03 |
-| SLVT share | at most 28% of cells | tile 23.2% | stc_tile-03 |
-| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52, top 41 chains | `make check-scan-tile`, stc_core-01 |
+| skew | 100 ps across the hierarchy | tile 20.2 ps; top registers 472.6 to 697.4 ps and tile pins 372.6 to 460.4 ps at SS (open) | stc_tile-04, stc_core-03 |
+| neighbour tile clock pins | 15 ps at FF | column 2 about 60 ps late at SS (open) | stc_core-03 |
+| hold buffers | under 8% of cell area | tile 1.81%; top 8.88% (open) | `scripts/check_cells.tcl` on stc_tile-04, stc_core-03 |
+| SLVT share | at most 28% of cells | tile 23.1%, top 3.8% | `scripts/check_cells.tcl` on stc_tile-04, stc_core-03 |
+| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains of 107 to 235, all shifted | `make check-scan-tile`, `scripts/check_scan.py stc_core` on stc_core-02 |
 | clock gating | accumulators and drain | 6 gates per tile (accumulators, shadows) | stc_tile-01 |
-| tile floorplan | square, 54% utilization | 73.44 um square, 52.2% routed (open) | stc_tile-03 |
-| top floorplan | square, channels at most 10 um | 395.82 um square, 10 um channels | stc_core-01 |
-| static IR drop | tile 1%, top 2%, 3% in all | tile 0.23% fed at via-stack points; top not run | stc_tile-03, sign-off |
-| placed cells | about 402,000 | 16 x 20,899 + about 42,000 = about 376,000 | stc_tile-03, stc_core-01 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 28 of 30, 18 of 20 at the top | sign-off function checks |
+| tile floorplan | square, 54% utilization | 72.09 um square, 54.3% routed | stc_tile-04, `make check-floorplan-tile-routed` |
+| top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels | stc_core-02 |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22% at the top's via-stack points; top not run | stc_tile-04, sign-off |
+| placed cells | about 402,000 | 16 x 20,919 + 48,262 = 382,966 | stc_tile-04, stc_core-02 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
 
-The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. Its DRC check ran on 36 of the 64 windows of 10 um that the command samples (two more seeds also passed), so part of the tile was not checked by DRC.
+The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. Its DRC check ran on 36 of the 64 windows of 10 um that the command samples, so part of the tile was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own cross-level checks (flat timing, skew across both levels, the IR sum) are written and were seen to fail on spoiled inputs, but have not run on a routed top.
 
 ## Layout of the repository
 
@@ -43,7 +45,7 @@ The bench's sign-off runs at both levels pass on the RTL. The tile passes every 
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts of each level |
 | `scripts/` | stage runner, own checks, layout pictures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | plan, interface specification, design review |
+| `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | the run table, run records and pictures |
 
 ## Tools
@@ -52,6 +54,8 @@ The flow uses the installed OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 
 
 ## Use
 
-`make ci` is the test command. It runs `signoff run --only lock,design,bench` at both levels, the tile's flow through global placement, `signoff run --early` on the placed tile and on the synthesized top, the floorplan and scan checks (each also on a spoiled input, where it must fail), the four-state reset simulation and the cell-share check.
+`make ci` is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement, `signoff run --early` on the placed tile and on the synthesized top, the floorplan and scan checks (each also on a spoiled input, where it must fail), the four-state reset simulation and the cell-share check. It takes about 15 to 20 minutes.
 
-Other targets: `make stc_tile-place`, `make stc_tile-views`, `make stc_core-place`. A stage runs again when the content of its inputs changes, so `build/` may be kept between checkouts.
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on the tile and then on the top, and then the project's own checks on the routed layouts: routed utilization and floorplan, cell shares, scan shift through every chain of the top, flat timing with the skew across both levels, and the IR sum. It takes hours. `make handoff` collects the views for integration (doc/integration.rst).
+
+Other targets: `make stc_tile-final-views`, `make stc_core-place`, `make stc_core-final`. A stage runs again when the content of its inputs changes, so `build/` may be kept between checkouts.
