@@ -57,8 +57,31 @@ A first attempt with clocks on the platform's layers (M4 and up) showed the caus
 
 After repair at global route, setup stands at -105.1 ps at SS (TNS -54.7 ns). Nearly all failing endpoints are scan enable pins (``/SE``), which only the flow's constraints time at speed, since ``scan_en`` is free there. The functional misses are the top bits of the beat counter (-93.6 ps): the acceptance register that feeds it was moved beside the ``op_`` pins with the rest of the handshake logic, 370 um from the counters.
 
+The global-route database shows why (``5_1_grt.odb``): the leaf buffer that drives tile (0,2)'s clock pin stands at (283.8, 308.3) um, in the channel east of the tile, while the pin sits at the middle of the tile's west edge (209.5, 308.3) um. The wire goes round the tile, and its guides lie on M2 (81 um) and M3 (74 um), not on M6 and M7 as ``MIN_CLK_ROUTING_LAYER`` asks. The buffer that the tile-pin balance put in front of that pin landed beside the leaf buffer rather than beside the pin, so it added delay without shortening the wire. Tile (0,1)'s leaf buffer, by contrast, stands 5 um from its pins.
+
 What follows
 ------------
 
-- Each tile clock pin needs a buffer of its own beside the pin, so that the long wire from the leaf is buffered and its slew does not reach the pin. The balance should then be checked again on global-route parasitics.
+- Each tile clock pin needs a driver placed beside the pin, in the channel west of its tile, or the tile's clock pin should face the tree's branch points. The clock layer range is set only in the floorplan session, where the flow reads ``FASTROUTE_TCL``, and does not reach the global-route session: there the router found 603 clock nets and routed them from M2. A session that sets ``set_routing_layers -clock M6-M7`` before routing gave M6 and M7 guides on the same database, but the wire to tile (0,2) still took 97 ps at FF, because it goes round the tile either way. The balance should then be checked again on global-route parasitics.
 - The acceptance register that feeds the event counters should stay between the pins and the counters rather than move with the handshake logic.
+- Detailed routing was still running when this record was written.
+
+Follow-up trial at global route
+-------------------------------
+
+A trial from the same placement (a scratch folder, 4 threads, no repair at global route) gave every tile clock pin a buffer of its own in the channel west of its tile, set the clock layer range again before global routing, and moved the acceptance and stall registers only halfway to the pins. On global-route parasitics the tile pins then spread over 52 ps at SS instead of 88, with column 2 still the latest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, SS
+     - this run
+     - trial
+   * - tile clock pins
+     - 372.6 to 460.4 ps
+     - 391.4 to 443.9 ps
+   * - largest step between neighbouring pins
+     - about 68 ps
+     - 46.5 ps (tiles (2,1) and (2,2))
+
+Those three changes are in the flow from the commit after this record. The neighbour skew needs a last balance of the tile pins on global-route parasitics as well.

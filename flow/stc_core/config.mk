@@ -68,11 +68,11 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
-# Clock nets route on M6 and M7. Only M7 crosses the tiles, and on the
-# platform's default of M4 and up the last wire to a tile's clock pin ran
-# 90 ps at FF through the channels after global routing, against 27 ps
-# estimated at the tree.
+# Clock nets route on M6 and M7, where the tree is estimated. The flow applies
+# the clock layers only in the floorplan session, so pre_global_route.tcl sets
+# them again.
 export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = flow/stc_core/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/stc_core/global_route.tcl
 export ADDITIONAL_GDS = $(STC_CORE_TILE_GDS)
 

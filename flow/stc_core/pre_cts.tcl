@@ -10,13 +10,21 @@ set pin_box [[$block findBTerm op_valid] getBBox]
 set x [expr {[[$block getCoreArea] xMin] + round(6.0 * $dbu)}]
 set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
+# The registers that feed the event counters in the north band go halfway, so
+# that both their input and their output wire fit in a cycle.
 set moved 0
 foreach cell [get_fanout -from [get_ports op_valid] -flat -only_cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL"} {
     continue
   }
-  $inst setLocation $x $y
+  set name [$inst getName]
+  if {[regexp {^u_sequencer\.(beat|stall)_event} $name]} {
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {($x + $old_x) / 2}] [expr {($y + $old_y) / 2}]
+  } else {
+    $inst setLocation $x $y
+  }
   $inst setPlacementStatus PLACED
   incr moved
 }

@@ -92,7 +92,7 @@ stc_core-cts: stc_core-place
 
 stc_core-grt: stc_core-cts
 	$(STC_CORE_STAGE) grt cts \
-	  "$(STC_CORE_COMMON) flow/stc_core/global_route.tcl $(STC_CORE_REPORT_HOOKS)" \
+	  "$(STC_CORE_COMMON) flow/stc_core/pre_global_route.tcl flow/stc_core/global_route.tcl $(STC_CORE_REPORT_HOOKS)" \
 	  "$(STC_CORE_RESULTS)/5_1_grt.odb $(STC_CORE_RESULTS)/5_1_grt.sdc" \
 	  $(STC_CORE_ORFS) do-5_1_grt
 
