@@ -78,11 +78,11 @@ Every run that decided something has a record beside this table. Timing is at th
      - 5836f45
    * - :doc:`stc_core-03-route`
      - stc_core
-     - global route
-     - -105.1 (-93.6 functional)
+     - detailed route, stopped at 218 violations
+     - -105.1 (-93.6 functional), global route
      - -54,702
      - +1.4
      - 0
-     - -
+     - 218 (router)
      - 16 tiles and 8,002.6 of its own
      - 398db91

@@ -1,7 +1,7 @@
 stc_core-03: top clock tree, global and detailed routing
 ========================================================
 
-The placement of run stc_core-02 taken through the clock tree, global routing, detailed routing and the final stage: ``make stc_core-final`` at commit 398db91, 8 threads. Figures are at SS unless marked FF, on placement parasitics at the tree and on global-route parasitics after it.
+The placement of run stc_core-02 taken through the clock tree, global routing, detailed routing and the final stage: ``make stc_core-final`` at commit 398db91, 8 threads, stopped in detailed routing. Figures are at SS unless marked FF, on placement parasitics at the tree and on global-route parasitics after it.
 
 .. image:: pictures/stc_core-03-grt.png
 
@@ -64,7 +64,17 @@ What follows
 
 - Each tile clock pin needs a driver placed beside the pin, in the channel west of its tile, or the tile's clock pin should face the tree's branch points. The clock layer range is set only in the floorplan session, where the flow reads ``FASTROUTE_TCL``, and does not reach the global-route session: there the router found 603 clock nets and routed them from M2. A session that sets ``set_routing_layers -clock M6-M7`` before routing gave M6 and M7 guides on the same database, but the wire to tile (0,2) still took 97 ps at FF, because it goes round the tile either way. The balance should then be checked again on global-route parasitics.
 - The acceptance register that feeds the event counters should stay between the pins and the counters rather than move with the handshake logic.
-- Detailed routing was still running when this record was written.
+
+Detailed routing
+----------------
+
+Detailed routing did not converge and was stopped after 20 iterations, so this run has no final stage, GDS or sign-off run. The violations by iteration:
+
+.. code-block:: text
+
+   18107 4209 2691 942 581 429 407 344 321 263 239 228 226 218 218 218 217 233 218
+
+The last 218 are mostly metal spacing and shorts on M5 (127) and M3 (23), not yet located. The flow changes above rebuild the tree, so the next run starts again from the tree and will show whether they persist.
 
 Follow-up trial at global route
 -------------------------------

@@ -6,7 +6,7 @@ Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerato
 
 The picture is the top of run stc_core-03 after global routing (394.47 um square): the 16 tiles in the south-east, the weight skew registers in the west band (red), the activation route pipeline in the north band (orange), the pruning unit in the south (yellow), the result stage in the east band (violet), the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue), and the hold buffers (pink).
 
-**Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-04). The top `stc_core` has its clock tree and global routing (run stc_core-03), misses 1.2 GHz there by 93.6 ps on one counter path and its hold-buffer share by 0.9 points, and has not reached a whole sign-off run. Every open item is listed in `signoff/pending`. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
+**Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-04). The top `stc_core` has its clock tree and global routing (run stc_core-03), misses 1.2 GHz there by 93.6 ps on one counter path and its hold-buffer share by 0.9 points. Its detailed routing stopped at 218 violations, so it has no GDS and has not reached a sign-off run. Every open item is listed in `signoff/pending`. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
 
 ## Targets and results
 
