@@ -50,6 +50,7 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup is repaired at the slow corner and hold at both.
+source flow/stc_core/hold_padding.tcl
 detailed_placement
 repair_design_helper
 repair_timing_helper

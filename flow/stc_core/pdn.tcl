@@ -39,5 +39,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # The tiles' power pins are their M6 straps, joined to the M7 straps above.
-define_pdn_grid -name tile -voltage_domains CORE -macro -cells stc_tile
+# The core grid keeps 1 um from each tile's edge. Without that halo the M6
+# strap at 98.14 um, 0.13 um above the south tile row's north edge, and the M5
+# straps joined to it ended beside the tiles' M5 pins: run stc_core-03's
+# detailed routing stopped with 184 of its 218 violations along that edge.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells stc_tile -halo {1.0 1.0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078

@@ -5,8 +5,10 @@ STC_CORE_WORK := build/stc_core
 STC_CORE_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/base
 STC_CORE_REPORTS := $(STC_CORE_WORK)/reports/asap7/stc_core/base
 STC_CORE_CONFIG := flow/stc_core/config.mk
+# The top runs on 12 threads, pinned, since detailed routing repeats exactly
+# only at a fixed count.
 STC_CORE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(STC_CORE_CONFIG) WORK_HOME=$(STC_CORE_WORK) NUM_CORES=8
+  DESIGN_CONFIG=$(STC_CORE_CONFIG) WORK_HOME=$(STC_CORE_WORK) NUM_CORES=12
 STC_CORE_STAGE := scripts/stc_core_stage.sh
 
 # Checks one mode's constraints on a stage's database in a session of its own.
@@ -79,7 +81,7 @@ stc_core-place: stc_core-floorplan
 
 # CLOCK TREE AND ROUTING
 STC_CORE_CTS_HOOKS := $(addprefix flow/stc_core/,pre_cts.tcl clock_tree.tcl clock_balance.tcl tile_clock_pins.tcl \
-  clock_arrival.tcl reports.tcl)
+  clock_arrival.tcl reports.tcl hold_padding.tcl)
 STC_CORE_REPORT_HOOKS := $(addprefix flow/stc_core/,clock_arrival.tcl reports.tcl)
 
 .PHONY: stc_core-cts stc_core-grt stc_core-route stc_core-final
@@ -92,7 +94,7 @@ stc_core-cts: stc_core-place
 
 stc_core-grt: stc_core-cts
 	$(STC_CORE_STAGE) grt cts \
-	  "$(STC_CORE_COMMON) flow/stc_core/pre_global_route.tcl flow/stc_core/global_route.tcl $(STC_CORE_REPORT_HOOKS)" \
+	  "$(STC_CORE_COMMON) flow/stc_core/pre_global_route.tcl flow/stc_core/hold_padding.tcl flow/stc_core/global_route.tcl $(STC_CORE_REPORT_HOOKS)" \
 	  "$(STC_CORE_RESULTS)/5_1_grt.odb $(STC_CORE_RESULTS)/5_1_grt.sdc" \
 	  $(STC_CORE_ORFS) do-5_1_grt
 
