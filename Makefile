@@ -71,7 +71,8 @@ ci: ci-dirs
 # ROUTED CHECKS
 # The project's own checks on the routed layouts of both levels.
 STC_TILE_FINAL_ODB := $(STC_TILE_RESULTS)/6_final.odb
-STC_CORE_FINAL_ODB := $(STC_CORE_RESULTS)/6_final.odb
+# The top's last database is the routed ECO's (flow/stc_core/eco.tcl).
+STC_CORE_FINAL_ODB := $(STC_CORE_ECO_RESULTS)/6_final.odb
 CHECKS_CELLS_FINAL = timeout 900 $(CHECKS_OPENROAD) scripts/check_cells.tcl
 CHECKS_SCAN_CORE = scripts/check_scan.py stc_core --odb $(STC_CORE_FINAL_ODB) --block-odb $(STC_TILE_FINAL_ODB)
 
@@ -85,7 +86,7 @@ check-floorplan-tile-routed: stc_tile-final ci-dirs
 	  grep -q "^miss: routed utilization" build/ci/stc_tile-floorplan-routed-spoiled.log \
 	  || { echo "the floorplan check missed a spoiled utilization"; cat build/ci/stc_tile-floorplan-routed-spoiled.log; exit 1; }
 
-check-floorplan-core-routed: stc_core-final ci-dirs
+check-floorplan-core-routed: stc_core-eco ci-dirs
 	$(call floorplan_check,stc_core,$(STC_CORE_FINAL_ODB)) > build/ci/stc_core-floorplan-routed.log 2>&1 \
 	  || { cat build/ci/stc_core-floorplan-routed.log; exit 1; }
 	tail -n 6 build/ci/stc_core-floorplan-routed.log
@@ -93,13 +94,13 @@ check-floorplan-core-routed: stc_core-final ci-dirs
 	  grep -q "^FLOORPLAN FAIL" build/ci/stc_core-floorplan-routed-spoiled.log \
 	  || { echo "the floorplan check missed a turned tile"; cat build/ci/stc_core-floorplan-routed-spoiled.log; exit 1; }
 
-check-cells-routed: stc_tile-final stc_core-final
+check-cells-routed: stc_tile-final stc_core-eco
 	$(call check_pair,cells-stc_tile-routed,LEVEL=stc_tile ODB=$(STC_TILE_FINAL_ODB) $(CHECKS_CELLS_FINAL),\
 	  SPOIL=1 LEVEL=stc_tile ODB=$(STC_TILE_FINAL_ODB) $(CHECKS_CELLS_FINAL),^CHECK.FAIL.slvt_percent_stc_tile:)
 	$(call check_pair,cells-stc_core-routed,LEVEL=stc_core ODB=$(STC_CORE_FINAL_ODB) $(CHECKS_CELLS_FINAL),\
 	  SPOIL=1 LEVEL=stc_core ODB=$(STC_CORE_FINAL_ODB) $(CHECKS_CELLS_FINAL),^CHECK.FAIL.slvt_percent_stc_core:)
 
-check-scan-core: stc_tile-final stc_core-final $(CHECKS_SCAN_INPUTS)
+check-scan-core: stc_tile-final stc_core-eco $(CHECKS_SCAN_INPUTS)
 	$(call check_pair,scan-stc_core,$(CHECKS_SCAN_CORE),$(CHECKS_SCAN_CORE) --spoil,^CHECK.FAIL.scan_stc_core:.*never.arrives)
 
 # SIGN-OFF
@@ -112,13 +113,13 @@ SIGNOFF_OUT := build/signoff
 signoff-tile: stc_tile-final-views
 	signoff run signoff/stc_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/stc_tile-full
 
-signoff-core: stc_core-final signoff-tile
+signoff-core: stc_core-eco signoff-tile
 	signoff run signoff/stc_core.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/stc_core-full
 
 signoff: ci-dirs
 	-$(MAKE) signoff-core
-	-$(MAKE) check-floorplan-tile-routed check-floorplan-core-routed check-cells-routed check-scan-core check-xprop
-	-$(MAKE) check-flat-timing check-ir-sum
+	-$(MAKE) -k check-floorplan-tile-routed check-floorplan-core-routed check-cells-routed check-scan-core check-xprop
+	-$(MAKE) -k check-flat-timing check-ir-sum
 	$(MAKE) signoff-verdict
 
 # The verdict of each level's run.
@@ -133,14 +134,14 @@ signoff-verdict:
 # The tile's abstract, Liberty at each corner and GDS, and the top's GDS,
 # netlists, parasitics and constraints, as the routed flow left them.
 HANDOFF := build/handoff
-handoff: stc_tile-final-views stc_core-final
+handoff: stc_tile-final-views stc_core-eco
 	mkdir -p $(HANDOFF)/stc_tile $(HANDOFF)/stc_core
 	cp $(STC_TILE_FINAL_VIEWS)/stc_tile.lef $(STC_TILE_FINAL_VIEWS)/stc_tile_*.lib $(HANDOFF)/stc_tile/
 	cp $(STC_TILE_RESULTS)/6_final.gds $(HANDOFF)/stc_tile/stc_tile.gds
 	cp $(STC_TILE_RESULTS)/6_final.v $(HANDOFF)/stc_tile/stc_tile.v
 	cp $(STC_TILE_RESULTS)/6_final.spef $(HANDOFF)/stc_tile/stc_tile.spef
-	cp $(STC_CORE_RESULTS)/6_final.gds $(HANDOFF)/stc_core/stc_core.gds
-	cp $(STC_CORE_RESULTS)/6_final.v $(HANDOFF)/stc_core/stc_core.v
-	cp $(STC_CORE_RESULTS)/6_final.spef $(HANDOFF)/stc_core/stc_core.spef
+	cp $(STC_CORE_ECO_RESULTS)/6_final.gds $(HANDOFF)/stc_core/stc_core.gds
+	cp $(STC_CORE_ECO_RESULTS)/6_final.v $(HANDOFF)/stc_core/stc_core.v
+	cp $(STC_CORE_ECO_RESULTS)/6_final.spef $(HANDOFF)/stc_core/stc_core.spef
 	cp constraints/stc_core/*.sdc $(HANDOFF)/stc_core/
 	cp constraints/stc_tile/*.sdc $(HANDOFF)/stc_tile/

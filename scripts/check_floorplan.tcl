@@ -79,6 +79,8 @@ if {[info exists ::env(SPOIL)]} {
   } else {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq "stc_tile"} {
+        # The floorplan fixes the tiles FIRM, which forbids a turn.
+        $inst setPlacementStatus PLACED
         $inst setOrient MX
         break
       }

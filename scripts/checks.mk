@@ -53,11 +53,33 @@ flat_timing = CORNER=$(1) \
   CORE_NETLIST=$(CROSS_CORE_RUN)/layout/final.v CORE_SPEF=$(CROSS_CORE_RUN)/parasitics/$(2).spef \
   timeout 3600 $(CHECKS_STA) scripts/flat_timing.tcl
 
-.PHONY: check-flat-timing check-ir-sum
+.PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-fast check-ir-sum
 
-check-flat-timing: scripts/flat_timing.tcl scripts/level_skew.tcl
+# Each corner is a target of its own, so that a miss at SS does not keep the
+# FF corner from running under make -k.
+check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+
+check-flat-timing-slow: scripts/flat_timing.tcl scripts/level_skew.tcl
 	$(call check_pair,flat-timing-slow,$(call flat_timing,slow,SS),SPOIL="spef clock" $(call flat_timing,slow,SS),^CHECK.FAIL.parasitics_slow: ^CHECK.FAIL.level_skew_ns_slow: ^CHECK.FAIL.tile_tile_setup_ns_slow:)
+
+check-flat-timing-fast: scripts/flat_timing.tcl scripts/level_skew.tcl
 	$(call check_pair,flat-timing-fast,$(call flat_timing,fast,FF),SPOIL=clock $(call flat_timing,fast,FF),^CHECK.FAIL.neighbour_skew_ns_fast: ^CHECK.FAIL.level_skew_ns_fast: ^CHECK.FAIL.tile_tile_hold_ns_fast:)
 
 check-ir-sum: scripts/ir_sum.py
 	$(call check_pair,ir-sum,scripts/ir_sum.py --tile $(CROSS_TILE_RUN)/report.json --core $(CROSS_CORE_RUN)/report.json,scripts/ir_sum.py --tile $(CROSS_TILE_RUN)/report.json --core $(CROSS_CORE_RUN)/report.json --spoil $(CHECKS_WORK)/ir-sum-spoiled,^CHECK.FAIL.ir_sum_VDD:)
+
+# LAYOUT PICTURES
+# make picture LEVEL=stc_core STAGE=6_final NAME=stc_core-04-route writes
+# runs/pictures/NAME.png from that stage's database, one colour per group of
+# instances (the first pattern that matches wins) and the tiles as blocks.
+PICTURE_GROUPS_stc_core := u_operand_skew.g_row* u_operand_skew.g_column* u_prune* u_sequencer* \
+  u_axi_slave* u_event_counters* u_result_stage* hold*
+PICTURE_GROUPS_stc_tile := *select_multiply* *g_tree_row* *g_accumulator* *drain_lane* *a_out_data* *w_out_data* hold*
+
+.PHONY: picture
+picture: scripts/layout_picture.tcl scripts/layout_picture.py
+	@test -n "$(LEVEL)" -a -n "$(STAGE)" -a -n "$(NAME)" || { echo "picture needs LEVEL, STAGE and NAME"; exit 1; }
+	@mkdir -p $(CHECKS_WORK)
+	ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).odb BOXES=$(CHECKS_WORK)/$(NAME).boxes \
+	  PICTURE_GROUPS="$(PICTURE_GROUPS_$(LEVEL))" $(CHECKS_OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py $(CHECKS_WORK)/$(NAME).boxes runs/pictures/$(NAME).png 900
