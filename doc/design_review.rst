@@ -78,11 +78,11 @@ Results
 
 What the runs so far show for the findings that needed a layout:
 
-- R5: the tile's sign-off ``shift`` mode times every gated flip-flop, with hold at +12.2 ps (SS) and +7.8 ps (FF) (run stc_tile-04). The top's ``shift`` mode is timed by its flow at the tree and at global route (no hold miss), and its sign-off run is still to come.
-- R6: the tile drops 0.22% (VSS, 1.56 mV) fed at 52 points on each net, every 20 um along its M6 straps (run stc_tile-04). The top's sign-off feeds it at 16 um bumps 40 um apart on each net, and its drop and the sum of both levels are not measured yet.
+- R5: the tile's sign-off ``shift`` mode times every gated flip-flop, with hold at +12.2 ps (SS) and +7.8 ps (FF) (run stc_tile-04). The top's sign-off ``shift`` mode (run stc_core-04, after its ECO) times every flip-flop too: setup passes, and hold shows the same few misses as ``func`` (at most 14.1 ps at FF), on activation skew registers and not on the gated registers, which sit in the tiles.
+- R6: the tile drops 0.22% (VSS, 1.56 mV) fed at 52 points on each net, every 20 um along its M6 straps (run stc_tile-04). The top, fed at 16 um bumps 40 um apart on each net, drops 1.39% (9.7 mV), and ``make check-ir-sum`` adds both levels to 0.95% on VDD and 1.61% on VSS, under the 3% per rail (run stc_core-04).
 - R7: the first routed tile reached only 52.2%, because it grew 10.7% from synthesis and not 15%. With the measured growth the routed tile stands at 54.3% (run stc_tile-04), checked by ``make check-floorplan-tile-routed``.
-- R8: global routing of the top has no overflow in any layer (10.7% of the resources used, run stc_core-03), and the south band kept its 25.9 um.
-- R9: hold buffers are 1.81% of the routed tile's cell area (run stc_tile-04). The top's repair reported 2,518 hold insertions at the tree and 2,139 at global route, many of them on the activation inputs of the tiles of column 2, whose clock pins arrive about 60 ps after the others on global-route parasitics (run stc_core-03). The cell check counts 9,752 hold buffers at the top after global route, 8.88% of its cell area, over the 8% target. The neighbour clock-pin skew misses its 15 ps there as well. Flat timing of both levels has not run on a routed top yet.
+- R8: global routing of the top has no overflow in any layer (11.0% of the resources used, run stc_core-04), and the south band kept its 25.9 um. Detailed routing converged once the core grid kept 1 um from the tiles' edges.
+- R9: hold buffers are 1.81% of the routed tile's cell area (run stc_tile-04) and 7.83% of the top's after its routed ECO (run stc_core-04), both under 8%. The neighbour clock-pin skew misses: flat timing at FF puts tile (1,2)'s pin 55.0 ps after tile (1,1)'s, and several other neighbours 28 to 29 ps apart, against 15 ps. Tile (1,2)'s pin buffer hangs on a leaf buffer in the channel east of its column and its wire comes back 77 um. Flat timing at FF shows tile-to-tile hold at -17.9 ps from tile (1,1) into tile (1,2) before the routed ECO and -6.5 ps after it, and the skew across both levels at 112.7 ps (184.1 ps at SS) against 100 ps. A tree of its own for the 16 tile pins is the open fix.
 
 Mutants that no test can kill
 -----------------------------

@@ -86,3 +86,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 218 (router)
      - 16 tiles and 8,002.6 of its own
      - 398db91
+   * - :doc:`stc_core-04-route`
+     - stc_core
+     - final, GDS, routed ECO, sign-off
+     - -57.0
+     - -3,401
+     - -14.1 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,892.5 of its own
+     - 477edbe

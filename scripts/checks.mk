@@ -70,7 +70,8 @@ check-ir-sum: scripts/ir_sum.py
 
 # LAYOUT PICTURES
 # make picture LEVEL=stc_core STAGE=6_final NAME=stc_core-04-route writes
-# runs/pictures/NAME.png from that stage's database, one colour per group of
+# runs/pictures/NAME.png from that stage's database (of the flow variant
+# VARIANT, base unless given), one colour per group of
 # instances (the first pattern that matches wins) and the tiles as blocks.
 PICTURE_GROUPS_stc_core := u_operand_skew.g_row* u_operand_skew.g_column* u_prune* u_sequencer* \
   u_axi_slave* u_event_counters* u_result_stage* hold*
@@ -80,6 +81,6 @@ PICTURE_GROUPS_stc_tile := *select_multiply* *g_tree_row* *g_accumulator* *drain
 picture: scripts/layout_picture.tcl scripts/layout_picture.py
 	@test -n "$(LEVEL)" -a -n "$(STAGE)" -a -n "$(NAME)" || { echo "picture needs LEVEL, STAGE and NAME"; exit 1; }
 	@mkdir -p $(CHECKS_WORK)
-	ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).odb BOXES=$(CHECKS_WORK)/$(NAME).boxes \
+	ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/$(or $(VARIANT),base)/$(STAGE).odb BOXES=$(CHECKS_WORK)/$(NAME).boxes \
 	  PICTURE_GROUPS="$(PICTURE_GROUPS_$(LEVEL))" $(CHECKS_OPENROAD) scripts/layout_picture.tcl
 	python3 scripts/layout_picture.py $(CHECKS_WORK)/$(NAME).boxes runs/pictures/$(NAME).png 900

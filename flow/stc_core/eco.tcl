@@ -75,7 +75,7 @@ foreach pin [all_registers -clock_pins] {
 # REPAIR
 source flow/stc_core/hold_padding.tcl
 repair_design
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
 
 # Only new and resized cells move: the others are locked while the placer
 # legalizes.

@@ -119,19 +119,27 @@ stc_core-final: stc_core-route
 # ROUTED ECO
 # Slew and hold repair on the routed top's extracted parasitics, with only the
 # changed nets routed again (eco.tcl), then the final stage and GDS again, in
-# the flow variant eco.
-STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco
-STC_CORE_ECO_REPORTS := $(STC_CORE_WORK)/reports/asap7/stc_core/eco
-.PHONY: stc_core-eco
-stc_core-eco: stc_core-final
-	$(STC_CORE_STAGE) eco final \
+# a flow variant of its own. A second round, on the first round's layout with
+# 10 ps of hold margin, stopped in detailed routing (run stc_core-04), so one
+# round reads the base run.
+# $(1) round's variant, $(2) the variant that it reads, $(3) hold margin (ps)
+define stc_core_eco
+	$(STC_CORE_STAGE) $(1) $(if $(filter base,$(2)),final,$(2)) \
 	  "$(STC_CORE_COMMON) $(STC_CORE_TILE_GDS) flow/stc_core/eco.tcl flow/stc_core/hold_padding.tcl \
 	   flow/stc_core/final_report.tcl flow/stc_core/final_timing.tcl $(STC_CORE_REPORT_HOOKS)" \
-	  "$(STC_CORE_ECO_RESULTS)/6_final.odb $(STC_CORE_ECO_RESULTS)/6_final.gds $(STC_CORE_ECO_RESULTS)/6_final.spef \
-	   $(STC_CORE_ECO_REPORTS)/6_stc_core_timing_func.rpt $(STC_CORE_ECO_REPORTS)/6_stc_core_timing_shift.rpt" \
-	  bash -c 'mkdir -p $(STC_CORE_ECO_RESULTS) \
-	    && $(STC_CORE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/stc_core/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	      STC_CORE_ECO_SOURCE=$(STC_CORE_RESULTS) \
-	    && $(STC_CORE_ORFS) FLOW_VARIANT=eco do-finish do-gds \
-	    && $(STC_CORE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_func STC_CORE_MODE=func \
-	    && $(STC_CORE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_shift STC_CORE_MODE=shift'
+	  "$(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.odb $(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.gds \
+	   $(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.spef \
+	   $(STC_CORE_WORK)/reports/asap7/stc_core/$(1)/6_stc_core_timing_func.rpt \
+	   $(STC_CORE_WORK)/reports/asap7/stc_core/$(1)/6_stc_core_timing_shift.rpt" \
+	  bash -c 'mkdir -p $(STC_CORE_WORK)/results/asap7/stc_core/$(1) \
+	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/stc_core/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	      STC_CORE_ECO_SOURCE=$(STC_CORE_WORK)/results/asap7/stc_core/$(2) STC_CORE_HOLD_MARGIN=$(3) \
+	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) do-finish do-gds \
+	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_func STC_CORE_MODE=func \
+	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_shift STC_CORE_MODE=shift'
+endef
+
+STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco
+.PHONY: stc_core-eco
+stc_core-eco: stc_core-final
+	$(call stc_core_eco,eco,base,5)

@@ -2,35 +2,35 @@
 
 Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerator. It computes an 8x8 FP32 block C = W x A over a reduction depth of 256 to 4,096, with compressed OCP E4M3 weights (two nonzeros in every group of four, 2-bit indices) and dense E4M3 activations, exact 50-bit accumulation and one FP32 rounding. A pruning unit turns dense 4x4 weight blocks into transposable 2:4 form. The core is built in ASAP7 at 1.2 GHz as 16 copies of the hardened tile `stc_tile` in a 4x4 array under the control top `stc_core`, which holds the AXI4-Lite registers, sequencer, skew registers, converters and the pruning unit.
 
-![stc_core after global routing](runs/pictures/stc_core-03-grt.png)
+![stc_core routed, after the ECO](runs/pictures/stc_core-04-route.png)
 
-The picture is the top of run stc_core-03 after global routing (394.47 um square): the 16 tiles in the south-east, the weight skew registers in the west band (red), the activation route pipeline in the north band (orange), the pruning unit in the south (yellow), the result stage in the east band (violet), the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue), and the hold buffers (pink).
+The picture is the routed top of run stc_core-04 after its ECO (394.47 um square): the 16 tiles, the weight skew registers in the west band (red), the activation skew registers in the north band (orange), the pruning unit in the south-west (yellow), the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue), the result stage in the east band (violet), and the hold buffers (pink), most of them along the west edge behind the operand pins.
 
-**Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-04). The top `stc_core` has its clock tree and global routing (run stc_core-03), misses 1.2 GHz there by 93.6 ps on one counter path and its hold-buffer share by 0.9 points. Its detailed routing stopped at 218 violations, so it has no GDS and has not reached a sign-off run. Every open item is listed in `signoff/pending`. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
+**Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-04). The top `stc_core` is routed to GDS with no router violation and has had its whole sign-off run (run stc_core-04, after one routed ECO): it misses 1.2 GHz at SS by 57 ps, hold by a few ps at FF, the clock skew across both levels and the neighbour tile clock-pin skew, and passes DRC on the sampled windows, LVS, IR drop, power, equivalence and the function checks. Every open item is listed in `signoff/pending` with its figure. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
 | core clock, tile | 1.2 GHz (833 ps), setup at SS | +4.5 ps routed, extracted | stc_tile-04, sign-off |
-| core clock, top | 1.2 GHz, setup at SS | -21.4 ps placed; -93.6 ps (functional) at global route | stc_core-02, stc_core-03 |
+| core clock, top | 1.2 GHz, setup at SS | -57.0 ps routed, extracted (220 endpoints; open) | stc_core-04, sign-off |
 | hold, tile | SS and FF | +12.2 ps SS, +7.8 ps FF | stc_tile-04, sign-off |
-| hold, top | SS and FF | +6.0 ps SS, +1.4 ps FF at global route | stc_core-03 |
-| AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 561.9 ps, `clk` registers 555.6 ps mean at SS | stc_core-03 |
+| hold, top | SS and FF | -4.2 ps SS, -14.1 ps FF after the routed ECO (open) | stc_core-04, sign-off |
+| AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 514.6 ps, `clk` registers 440.8 ps mean at SS, 74 ps apart (sign-off; not balanced on extracted parasitics, open) | stc_core-04 |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 20.2 ps; top registers 472.6 to 697.4 ps and tile pins 372.6 to 460.4 ps at SS (open) | stc_tile-04, stc_core-03 |
-| neighbour tile clock pins | 15 ps at FF | column 2 about 60 ps late at SS (open) | stc_core-03 |
-| hold buffers | under 8% of cell area | tile 1.81%; top 8.88% (open) | `scripts/check_cells.tcl` on stc_tile-04, stc_core-03 |
-| SLVT share | at most 28% of cells | tile 23.1%, top 3.8% | `scripts/check_cells.tcl` on stc_tile-04, stc_core-03 |
-| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains of 107 to 235, all shifted | `make check-scan-tile`, `scripts/check_scan.py stc_core` on stc_core-02 |
+| skew | 100 ps across the hierarchy | tile 20.2 ps; top registers 82.7 ps (sign-off); across both levels 184.1 ps SS, 112.7 ps FF (open) | stc_tile-04, stc_core-04, `make check-flat-timing` |
+| neighbour tile clock pins | 15 ps at FF | 55.0 ps, tile (1,2) late (open) | stc_core-04, `make check-flat-timing` |
+| hold buffers | under 8% of cell area | tile 1.81%; top 7.83% | `make check-cells-routed` on stc_tile-04, stc_core-04 |
+| SLVT share | at most 28% of cells | tile 23.1%, top 3.8% | `make check-cells-routed` on stc_tile-04, stc_core-04 |
+| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile`, `make check-scan-core` on stc_core-04 |
 | clock gating | accumulators and drain | 6 gates per tile (accumulators, shadows) | stc_tile-01 |
 | tile floorplan | square, 54% utilization | 72.09 um square, 54.3% routed | stc_tile-04, `make check-floorplan-tile-routed` |
-| top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels | stc_core-02 |
-| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22% at the top's via-stack points; top not run | stc_tile-04, sign-off |
-| placed cells | about 402,000 | 16 x 20,919 + 48,262 = 382,966 | stc_tile-04, stc_core-02 |
+| top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels, 59.5% utilization routed | stc_core-04, `make check-floorplan-core-routed` |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22%, top 1.39% at 16 um bumps 40 um apart; both 0.95% VDD, 1.61% VSS | stc_tile-04, stc_core-04, sign-off, `make check-ir-sum` |
+| placed cells | about 402,000 | 16 x 20,919 + 57,756 = 392,460 | stc_tile-04, stc_core-04 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
 
-The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. Its DRC check ran on 36 of the 64 windows of 10 um that the command samples, so part of the tile was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own cross-level checks (flat timing, skew across both levels, the IR sum) are written and were seen to fail on spoiled inputs, but have not run on a routed top.
+The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. The top's sign-off run (run stc_core-04, after its routed ECO) passes 26 checks, DRC, LVS, routing, IR drop, power, gate-level simulation and equivalence among them, and fails slack, clocks and electrical, each item listed in `signoff/pending`. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own cross-level checks ran on the routed layouts: the IR sum passes, flat timing and the skew across both levels miss (`signoff/pending`).
 
 ## Layout of the repository
 
