@@ -138,7 +138,7 @@ A second round on this layout with 10 ps of hold margin (flow variant ``eco2``) 
 Sign-off run after the ECO
 --------------------------
 
-``signoff run signoff/stc_core.toml --record`` on the ECO's layout took 30 minutes on 12 cores. SIGNOFF FAIL, since the pending rows for its misses were written after it; the same run with them gives the verdict named in the README:
+``signoff run signoff/stc_core.toml --record`` on the ECO's layout took 30 minutes on 12 cores. SIGNOFF FAIL, since the pending rows for its misses were written after it. The same run again with them (``--out build/signoff/stc_core-open``, 8 cores, 37 minutes) ends ``SIGNOFF OPEN stc_core (not signed off): 27 passed; open: slack, clocks, electrical``, the record check then comparing its figures with runs/signoff.csv. The first run's items:
 
 .. code-block:: text
 

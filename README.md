@@ -30,7 +30,7 @@ The picture is the routed top of run stc_core-04 after its ECO (394.47 um square
 | placed cells | about 402,000 | 16 x 20,919 + 57,756 = 392,460 | stc_tile-04, stc_core-04 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
 
-The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. The top's sign-off run (run stc_core-04, after its routed ECO) passes 26 checks, DRC, LVS, routing, IR drop, power, gate-level simulation and equivalence among them, and fails slack, clocks and electrical, each item listed in `signoff/pending`. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own cross-level checks ran on the routed layouts: the IR sum passes, flat timing and the skew across both levels miss (`signoff/pending`).
+The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. The top's sign-off run (run stc_core-04, after its routed ECO) ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, routing, IR drop, power, gate-level simulation, equivalence and the record among them, and slack, clocks and electrical are open, each failing item listed in `signoff/pending` with its figure. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own cross-level checks ran on the routed layouts: the IR sum passes, flat timing and the skew across both levels miss (`signoff/pending`).
 
 ## Layout of the repository
 
