@@ -77,7 +77,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reset_random +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -87,7 +87,40 @@ What the runs so far show for the findings that needed a layout:
 Mutants that no test can kill
 -----------------------------
 
-Four control mutants survive the bench, and each one is equivalent at the ports within the interface's reset rules:
+Four control mutants survive the bench, and each one is equivalent at the ports within the interface's reset rules. Three of them leave one tile without reset:
 
-- A stuck-at-1 on the reset copy of tiles (0,1), (1,3) or (2,0). Every reset register of a tile copies its west or north neighbour each cycle, so a tile whose own reset is stuck empties by itself within 11 cycles, inside the 16-cycle minimum of ``rst_n``, and what it sends meanwhile goes into tiles that are in reset. The accumulators and shadows have no reset and are cleared by the next block's first beat.
-- The drain lane's reset of its word pointer. The pending and valid registers are still reset and every load clears the pointer, so a stale pointer only changes ``d_out_data`` while ``d_out_valid`` is low.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Tile
+   * - ``u_clk_reset.rst_n_copies[1]`` stuck at 1
+     - (0,1)
+   * - ``u_clk_reset.rst_n_copies[7]`` stuck at 1
+     - (1,3)
+   * - ``g_row[2].g_col[0].u_tile.rst_n_q`` stuck at 1
+     - (2,0)
+
+A tile's reset clears only its control registers, and each of them is loaded in every cycle from the one before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded from
+   * - ``w_valid_q``, ``w_first_q``, ``w_last_q``
+     - the west neighbour, or the weight skew registers in column 0
+   * - ``product_valid_q``
+     - ``w_valid_q``
+   * - ``tree_valid_q``
+     - ``product_valid_q``
+   * - ``load_q``
+     - ``tree_valid_q`` and ``tree_last_q``
+   * - drain lane ``pending`` and ``pointer``
+     - ``load_q``, then one own word per cycle until the fourth
+   * - drain lane ``d_out_valid``
+     - ``d_in_valid`` and ``pending``
+
+Once its neighbours are in reset, a tile whose own reset is stuck empties within 11 cycles, inside the 16-cycle minimum of ``rst_n``. What it sends meanwhile goes east, into a tile or the result stage that is still in reset. The accumulators and shadows have no reset at all. An accumulator is cleared by the next block's first beat, and a shadow is sent only after a load that a valid last beat caused. The reset runs ``test=reset_random`` and ``test=reset_alone`` start with every flip-flop random and apply the resets at exactly their minimum lengths, and these three mutants survive them too.
+
+The fourth, at the tile level, is the drain lane's reset of its word pointer. The pending and valid registers are still reset and every load clears the pointer, so a stale pointer only changes ``d_out_data`` while ``d_out_valid`` is low.

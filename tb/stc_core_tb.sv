@@ -78,6 +78,7 @@ module stc_core_tb;
   string test_name;
   int seed;
   bit scramble = 1'b0;                    // drive random inputs before the first reset
+  logic [63:0] start_probe;               // never written, so it holds the simulator's start value
 
   // CLOCKS
   // Both clocks come from one process, so every aclk rise lands on a clk rise.
@@ -873,6 +874,26 @@ module stc_core_tb;
     aresetn = 1'b1;
   endtask
 
+  // Random inputs, then every input idle
+  task automatic scramble_inputs(input int cycles);
+    scramble = 1'b1;
+    for (int index = 0; index < cycles; index++) begin
+      @(negedge clk);
+      s_axi_awvalid = 1'($urandom);
+      s_axi_awaddr = 12'($urandom % 48);
+      s_axi_wvalid = 1'($urandom);
+      s_axi_wdata = $urandom;
+      s_axi_wstrb = 4'($urandom);
+      s_axi_bready = 1'($urandom);
+      s_axi_arvalid = 1'($urandom);
+      s_axi_araddr = 12'($urandom % 48);
+      s_axi_rready = 1'($urandom);
+    end
+    @(negedge clk);
+    scramble = 1'b0;
+    axi_idle();
+  endtask
+
   task automatic wait_link_up();
     int waited;
     waited = 0;
@@ -1434,22 +1455,7 @@ module stc_core_tb;
     // RANDOM START STATE
     rst_n = 1'b1;
     aresetn = 1'b1;
-    scramble = 1'b1;
-    for (int index = 0; index < 48; index++) begin
-      @(negedge clk);
-      s_axi_awvalid = 1'($urandom);
-      s_axi_awaddr = 12'($urandom % 48);
-      s_axi_wvalid = 1'($urandom);
-      s_axi_wdata = $urandom;
-      s_axi_wstrb = 4'($urandom);
-      s_axi_bready = 1'($urandom);
-      s_axi_arvalid = 1'($urandom);
-      s_axi_araddr = 12'($urandom % 48);
-      s_axi_rready = 1'($urandom);
-    end
-    @(negedge clk);
-    scramble = 1'b0;
-    axi_idle();
+    scramble_inputs(48);
     pulse_both();
     wait_link_up();
     load_prune();
@@ -1506,6 +1512,100 @@ module stc_core_tb;
     run_job(5, 2, "job after the reset sweeps");
   endtask
 
+  // RESETS FROM A RANDOM START
+  // These runs need the simulator to fill every flip-flop at random
+  // (+verilator+rand+reset+2). A start of all zeros would hide a missing reset,
+  // so it fails the run.
+  task automatic expect_random_start();
+    if (start_probe == '0) fail("start state is all zeros, run with +verilator+rand+reset+2");
+  endtask
+
+  // The pins fall at time zero or after up to 7 idle cycles. Random inputs
+  // here would clear the handshake registers that the start left high.
+  task automatic random_lead();
+    int lead;
+    lead = int'($urandom % 8);
+    $display("%s: reset pins fall after %0d clk cycles", test_name, lead);
+    wait_clk(lead);
+  endtask
+
+  // Ports after a reset, sampled at every falling clk edge for 48 cycles from
+  // the rising pin, with every input idle. The AXI readies have no idle value
+  // and scan_out none in functional mode, so neither is checked.
+  task automatic expect_reset_values(input string what, input bit core_clean, input bit axi_clean);
+    for (int index = 0; index < 48; index++) begin
+      wait_clk(1);
+      if (core_clean) begin
+        if (res_valid) fail({what, ": res_valid high"});
+        if (prune_out_valid) fail({what, ": prune_out_valid high"});
+        if (op_ready) fail({what, ": op_ready high with no job"});
+        if (rst_n_high >= 8 && !res_link_up) fail({what, ": res_link_up low"});
+        if (rst_n_high >= 8 && !prune_in_ready) fail({what, ": prune_in_ready low"});
+      end
+      if (axi_clean) begin
+        if (s_axi_bvalid) fail({what, ": s_axi_bvalid high"});
+        if (s_axi_rvalid) fail({what, ": s_axi_rvalid high"});
+      end
+    end
+  endtask
+
+  task automatic expect_axi_registers(input string what);
+    expect_reg(ID, ID_VALUE, {what, ", ID"});
+    expect_reg(CONTROL, 0, {what, ", CONTROL"});
+    expect_reg(DEPTH, 256, {what, ", DEPTH"});
+    expect_reg(BLOCKS, 1, {what, ", BLOCKS"});
+  endtask
+
+  task automatic expect_reset_registers(input string what);
+    expect_axi_registers(what);
+    expect_status(what);
+    expect_counters(what);
+    wait_credits_granted();
+    expect_reg(CREDITS, 32'(rx_outstanding), {what, ", CREDITS"});
+  endtask
+
+  task automatic job_after_reset(input string what);
+    load_prune();
+    load_case("workload");
+    run_prune(20, 10);
+    run_job(int'($urandom % 20), 2, {"job ", what});
+    wait_prune_done();
+    expect_counters({"after the job ", what});
+    expect_status({"after the job ", what});
+  endtask
+
+  task automatic test_reset_random();
+    expect_random_start();
+    random_lead();
+    pulse_both();
+    expect_reset_values("both resets from a random start", 1'b1, 1'b1);
+    expect_reset_registers("after both resets from a random start");
+    job_after_reset("after both resets from a random start");
+  endtask
+
+  // Odd seeds apply rst_n first, even seeds aresetn, each to a domain still
+  // in its random start state.
+  task automatic test_reset_alone();
+    expect_random_start();
+    random_lead();
+    if (seed % 2 == 1) begin
+      pulse_rst_n(16);
+      expect_reset_values("rst_n alone from a random start", 1'b1, 1'b0);
+      aclk_drive_point();
+      pulse_aresetn(8);
+      expect_reset_values("aresetn alone after rst_n", 1'b1, 1'b1);
+    end else begin
+      aclk_drive_point();
+      pulse_aresetn(8);
+      expect_reset_values("aresetn alone from a random start", 1'b0, 1'b1);
+      expect_axi_registers("after aresetn alone from a random start");
+      pulse_rst_n(16);
+      expect_reset_values("rst_n alone after aresetn", 1'b1, 1'b1);
+    end
+    expect_reset_registers("after each reset alone");
+    job_after_reset("after each reset alone");
+  endtask
+
   task automatic test_random();
     string names[4];
     int choice;
@@ -1534,6 +1634,8 @@ module stc_core_tb;
   endtask
 
   // RUN
+  bit own_reset;                          // the test applies the first reset itself
+
   initial begin
     failed = 1'b0;
     test_name = "workload";
@@ -1543,9 +1645,10 @@ module stc_core_tb;
     void'($urandom(seed));
     initialise();
     setup_receiver();
-    rst_n = test_name == "reset_both";
-    aresetn = test_name == "reset_both";
-    if (test_name != "reset_both") power_on_reset();
+    own_reset = test_name inside {"reset_both", "reset_random", "reset_alone"};
+    rst_n = own_reset;
+    aresetn = own_reset;
+    if (!own_reset) power_on_reset();
     case (test_name)
       "workload": test_workload();
       "depth": test_depth();
@@ -1556,6 +1659,8 @@ module stc_core_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
+      "reset_random": test_reset_random();
+      "reset_alone": test_reset_alone();
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
