@@ -109,7 +109,7 @@ check-scan-core: stc_tile-final stc_core-eco $(CHECKS_SCAN_INPUTS)
 # checks. It takes hours.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-tile signoff-core handoff
+.PHONY: signoff signoff-tile signoff-core
 signoff-tile: stc_tile-final-views
 	signoff run signoff/stc_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/stc_tile-full
 
@@ -130,18 +130,4 @@ signoff-verdict:
 	  print("stc_tile", verdicts[0]); print("stc_core", verdicts[1]); \
 	  sys.exit(0 if all(verdict == "PASS" for verdict in verdicts) else 1)'
 
-# HAND-OFF VIEWS
-# The tile's abstract, Liberty at each corner and GDS, and the top's GDS,
-# netlists, parasitics and constraints, as the routed flow left them.
-HANDOFF := build/handoff
-handoff: stc_tile-final-views stc_core-eco
-	mkdir -p $(HANDOFF)/stc_tile $(HANDOFF)/stc_core
-	cp $(STC_TILE_FINAL_VIEWS)/stc_tile.lef $(STC_TILE_FINAL_VIEWS)/stc_tile_*.lib $(HANDOFF)/stc_tile/
-	cp $(STC_TILE_RESULTS)/6_final.gds $(HANDOFF)/stc_tile/stc_tile.gds
-	cp $(STC_TILE_RESULTS)/6_final.v $(HANDOFF)/stc_tile/stc_tile.v
-	cp $(STC_TILE_RESULTS)/6_final.spef $(HANDOFF)/stc_tile/stc_tile.spef
-	cp $(STC_CORE_ECO_RESULTS)/6_final.gds $(HANDOFF)/stc_core/stc_core.gds
-	cp $(STC_CORE_ECO_RESULTS)/6_final.v $(HANDOFF)/stc_core/stc_core.v
-	cp $(STC_CORE_ECO_RESULTS)/6_final.spef $(HANDOFF)/stc_core/stc_core.spef
-	cp constraints/stc_core/*.sdc $(HANDOFF)/stc_core/
-	cp constraints/stc_tile/*.sdc $(HANDOFF)/stc_tile/
+include scripts/handoff.mk

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``stc_core`` is delivered as a routed, hardened block with the 16 ``stc_tile`` copies merged into its GDS. These notes give what chip integration needs beyond the port list of the interface specification (doc/interface.rst).
+``stc_core`` is delivered as a routed, hardened block of 394.47 um square with the 16 ``stc_tile`` copies merged into its GDS. It takes operands on the west edge, sends results on the east edge and is controlled over AXI4-Lite on the north edge, on one supply pair and two synchronous clocks. These notes give what chip integration needs beyond the port list of the interface specification. Figures that the next run of the top will change are marked with the run they come from, now stc_core-04 (after its routed ECO) and stc_tile-04.
 
 Views
 -----
 
-``make handoff`` collects the views of the last routed run into ``build/handoff``. Every file is rebuilt by ``make`` from the repository, so none of them is committed.
+``make handoff`` writes the views of the last routed run into ``build/handoff``. Nothing there is committed. The files are rebuilt from the repository and the results of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -14,59 +14,410 @@ Views
    * - File
      - Contents
    * - ``stc_core/stc_core.gds``
-     - the top with the tiles' layout merged
+     - the routed top after its ECO, with the tiles' layout merged
    * - ``stc_core/stc_core.v``
      - routed netlist, the tiles as ``stc_tile`` instances
+   * - ``stc_core/stc_core.lef``
+     - abstract of the top: signal pins on M4 to M6, VDD and VSS on the M9 straps, M1 to M9 blocked over the die
    * - ``stc_core/stc_core.spef``
-     - the top's extracted parasitics, tiles excluded
-   * - ``stc_core/*.sdc``
-     - the constraints by mode (``func.sdc``, ``shift.sdc``) and the files they read
+     - extracted parasitics of the top, tiles excluded
+   * - ``stc_core/stc_core_func.sdc``, ``stc_core_shift.sdc``
+     - the sign-off constraints of each mode
+   * - ``stc_core/stc_core_scan_chains.csv``, ``stc_core_scan_cells.csv``
+     - the 169 scan chains, and the flip-flops of each in shift order
    * - ``stc_tile/stc_tile.lef``
-     - the tile's abstract, M1 to M6 blocked over its core
-   * - ``stc_tile/stc_tile_{slow,typical,fast}.lib``
-     - the tile's timing views, each written in a session of its own with only that corner loaded
+     - abstract of the tile, M1 to M6 blocked over the whole tile, VDD and VSS on its M6 straps
+   * - ``stc_tile/stc_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views of the tile at SS, TT and FF, each written in a separate session with only that corner loaded
    * - ``stc_tile/stc_tile.gds``, ``.v``, ``.spef``
-     - the tile's layout, routed netlist and parasitics, for flat timing
+     - layout, routed netlist and parasitics of the tile, for flat timing
+   * - ``stc_tile/stc_tile_func.sdc``, ``stc_tile_shift.sdc``, ``stc_tile_scan_*.csv``
+     - constraints and scan chains of the tile, as for the top
+   * - ``manifest.txt``
+     - size and SHA-256 of each file, what it was made from, the commit, the stage stamps of the flow and any uncommitted change to the inputs of the flow at collection
 
-The tile's timing views are written from constraints without a driving cell on the clock port, so the clock-to-output and check arcs count from the ``clk`` pin itself. They carry the tile's insertion delay as clock-tree arcs (about 183 ps at SS and 109 ps at FF for a rising edge).
+The layouts, netlists, parasitics and timing views are copies of the flow results. The abstract of the top, the constraints and the scan lists are written from the routed databases by the hand-off scripts. ``make handoff HANDOFF_RUNS="stc_tile-04 stc_core-04"`` also names the runs in the manifest.
 
-Outline and layers
-------------------
+The RC rules of the ASAP7 platform define a single process corner, and one extraction serves SS, TT and FF at both levels. The SPEF files are the extraction of the flow, which is the same as what the sign-off run extracted apart from its date line. The hand-off stops if the platform's rules ever hold more than one corner.
 
-The top is 394.47 um square (0.156 mm2) and routes signals on M2 to M7. M8 and M9 carry only the supply straps, 1.6 um wide at 8 um pitch on each net, and the chip's bumps or redistribution land on M9. The tile is 72.09 um square (5,197 um2), routes on M2 to M6 and has its supply pins on its M6 straps.
+Each SDC file holds the constraints that the sign-off configuration reads for its mode (``func`` or ``shift``), read on the routed layout with the clock tree built and the parasitics loaded, and written back by OpenSTA. Its port budgets then name the register whose clock arrival is nearest the mean of its clock, so the file needs neither the sign-off command's helper nor the other constraint files. For the top these are ``u_operand_skew.g_row[3].data_stage[141]`` for ``clk`` and ``u_axi_slave.depth[6]`` for ``aclk`` (run stc_core-04). Times are in ps and loads in fF, as in the ASAP7 Liberty files.
+
+The timing views of the tile are written without a driving cell on the clock port, and their clock-to-output and check arcs count from the ``clk`` pin itself. They carry the insertion delay of the tile as clock-tree arcs, 183 ps at SS and 109 ps at FF for a rising edge (run stc_tile-04).
+
+Outline and pins
+----------------
+
+The top is 394.47 um square (0.156 mm2) and routes signals on M2 to M7. M8 and M9 carry only the supply straps. The tile is 72.09 um square and routes on M2 to M6. Offsets below are measured from the south-west corner of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Offsets
+   * - west
+     - ``prune_in_*``, ``scan_in``, ``op_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 1,969
+     - M4, M6
+     - ``prune_in_*`` 2.0 to 9.0 um, ``op_*`` 44.4 to 392.5 um, the four controls at 197.2 to 197.5 um
+   * - east
+     - ``prune_out_*``, ``scan_out``, ``res_*``
+     - 413
+     - M4, M6
+     - ``prune_out_*`` 2.0 to 8.1 um, ``res_*`` 27.0 to 343.1 um
+   * - north
+     - ``aclk``, ``aresetn``, ``s_axi_*``
+     - 114
+     - M5
+     - 191.8 to 202.6 um
+
+The south edge has no pins. ``scan_in`` and ``scan_out`` are spread along their edges (9.1 to 392.6 um and 8.2 to 392.5 um). Bits 0 to 127 face the edge of their tile row, and the chains of the top take the rest of each edge. ``clk`` enters at the middle of the west edge and ``aclk`` near the middle of the north edge.
 
 Supplies
 --------
 
-VDD and VSS are the only supplies. The static drop budget is 3% of the supply on each net, split as 1% inside the tile and 2% in the top. Sign-off feeds the top at 16 um bumps 40 um apart on each net, with the two nets offset by half a pitch. Denser bumps only lower the drop. Sparser bumps must be checked again against the top's 2%.
+VDD and VSS are the only supplies, at 0.7 V nominal. The supply pins of the top are its M9 straps, over the whole die.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` enters at the middle of the west edge and ``aclk`` at the middle of the north edge. ``aclk`` must be ``clk``'s source divided by two outside the core, with its rising edges on every second rising edge of ``clk``, and the two pins may differ by at most 20 ps. The top's tree is balanced so that its registers and the tiles' registers share one mean arrival, which is what the port budgets count from.
+   * - Layer
+     - Straps
+     - Width
+     - Pitch on each net
+   * - M9
+     - north to south, the VDD and VSS pins
+     - 1.6 um
+     - 8 um
+   * - M8
+     - east to west
+     - 1.6 um
+     - 8 um
+   * - M7
+     - joined to the M6 straps of the tiles at least every 10.8 um
+     - 0.544 um
+     - 10.8 um
 
-``rst_n`` and ``aresetn`` are asynchronous at their pins and may be asserted in any cycle. Their minimum lengths are given in the interface specification. Both clocks must run during either reset.
+The static drop budget is 3% of the supply on each net, from the bumps down to the cells: 1% inside the tile and 2% in the top. Sign-off fed the top at bumps of 16 um, 40 um apart on each net, with VSS offset from VDD by half a pitch, each bump feeding the M9 straps under it. Denser bumps only lower the drop. Sparser bumps must be checked again against the top's 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - VDD
+     - VSS
+   * - tile
+     - 1%
+     - 0.20%
+     - 0.22%
+   * - top
+     - 2%
+     - 0.76%
+     - 1.39%
+   * - both, as added by ``make check-ir-sum``
+     - 3%
+     - 0.95%
+     - 1.61% (11.3 mV)
+
+The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.05% of the supply unused on VDD and 1.39% on VSS within its 3% (run stc_core-04).
+
+Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 199.9 mW, of which the 16 tiles draw 153.7 mW (run stc_core-04). Glitch power is not included, since the activity comes from a simulation without cell delays.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in ``func``
+     - Period in ``shift``
+   * - ``clk``
+     - west edge
+     - 833.3 ps (1.2 GHz)
+     - 10 ns
+   * - ``aclk``
+     - north edge
+     - 1,666.6 ps (600 MHz)
+     - 10 ns
+
+``aclk`` must be made outside the core by dividing the source of ``clk`` by two, with its rising edges on every second rising edge of ``clk``. The two are timed as synchronous clocks, and transfers between them are single-cycle paths without a synchronizer. The chip must hold the ``clk`` and ``aclk`` pins within 20 ps of each other. The constraints add these 20 ps to the uncertainty of every path between the two clocks (45 ps for setup, 28 ps for hold, against 25 ps and 8 ps within a clock).
+
+The port budgets count from the mean clock arrival at the registers of the top, not from the pins. The chip registers that talk to the core must therefore be clocked at the same time as those of the core, with the insertion delay below added to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival after the pin
+     - SS
+     - TT
+     - FF
+   * - ``clk`` registers
+     - 440.8 ps
+     - 331.6 ps
+     - 270.3 ps
+   * - ``aclk`` registers
+     - 514.6 ps
+     - 379.4 ps
+     - 298.5 ps
+
+These are the sign-off figures of run stc_core-04. The tree was built to bring both clocks' registers together, and they stood 28 ps apart at global route, but on extracted parasitics the ``aclk`` registers come 74 ps after the ``clk`` registers at SS. This is an open item (see below).
 
 Port budgets
 ------------
 
-Input and output delays are counted from the mean clock arrival at the registers:
+Each budget is the time that the chip may use outside the core, counted from the mean arrival above. An input may change at the pin up to its budget after the clock edge, and an output must be taken by the chip register no sooner than its budget before the next edge. The minimum delay outside is 0 ps on every port. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 4 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the core
-   * - ``op_*``, ``prune_in_*``, ``scan_in``, ``scan_out`` (func)
+     - Clock
+     - Budget in ``func``
+     - Budget in ``shift``
+   * - ``op_valid``, ``op_weight``, ``op_act``, ``op_ready``
+     - ``clk``
+     - 330 ps
+     - 330 ps
+   * - ``prune_in_*``
+     - ``clk``
+     - 330 ps
      - 330 ps
    * - ``res_*``, ``prune_out_*``
+     - ``clk``
+     - 375 ps
      - 375 ps
    * - ``s_axi_*``
-     - 830 ps of the 1,666.7 ps ``aclk`` period
+     - ``aclk``
+     - 830 ps
+     - 830 ps
+   * - ``scan_in[167:0]``, ``scan_out[167:0]``
+     - ``clk``
+     - 330 ps
+     - 5,000 ps
+   * - ``scan_in[168]``, ``scan_out[168]``
+     - ``aclk``
+     - 330 ps
+     - 5,000 ps
+   * - ``test_mode``
+     - ``clk``
+     - held at 0
+     - 5,000 ps
+   * - ``scan_en``
+     -
+     - held at 0
+     - held at 1
 
-The minimum delay outside is 0 ps on every port. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 4 fF.
+Each output of the top is driven from a register, and each input passes at most a couple of gates before one.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are active low and asynchronous at the pins, and they may be asserted and released in any cycle. Each ends on the first stage of a two-flop synchronizer, and the constraints hold the wire from the pin to that stage to 400 ps without a clock relation. Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length at the pin
+     - Takes effect
+     - Released
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - within 6 ``clk`` cycles of the falling edge
+     - within 6 ``clk`` cycles of the rising edge
+   * - ``aresetn``
+     - 8 ``aclk`` cycles
+     - within 4 ``aclk`` cycles of the falling edge
+     - within 4 ``aclk`` cycles of the rising edge
+
+What each reset clears is given in the interface specification, section Resets.
+
+Result stream
+-------------
+
+The result stream has no ready signal. The receiver grants buffer space with ``res_credit``, one credit in each cycle in which it is high, and the core never sends a beat without a credit:
+
+- After ``rst_n`` the core holds no credit. The receiver grants its credits once ``res_link_up`` is high, and treats any credit granted while it was low as void.
+- The core reserves 16 credits when it takes the last operand beat of a block and sends the 16 result beats of that block against them.
+- The core counts at most 255 free credits, so the receiver must never have more than 255 credits granted and not yet used.
+- The first result beat of a block leaves at most 40 cycles after its last operand beat.
+
+At K = 256 the operands of a block take 16 cycles. Full rate then needs a buffer that covers the latency, the 16 beats and the credit return of the receiver. A buffer of 64 entries that returns a credit within 4 cycles of receiving a beat sustains one beat per cycle. A smaller buffer or a slower return lowers the rate but never loses data.
 
 Test
 ----
 
-Scan shifts at 100 MHz with ``scan_en`` held at 1. ``test_mode`` must be held at 1 in test so that the tiles' clock gates pass the clock, and at 0 in function. There are 169 chains: ``scan_in[127:0]`` run through the four tiles of a tile row (at most 248 flip-flops), and ``scan_in[168:128]`` are the top's own chains (at most 250, by clock). Every chain ends at the ``scan_out`` bit of the same index. ASAP7's scan flip-flops have only an inverted output, so a chain inverts its data an odd or even number of times, which the pattern generator must take from the netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - In function
+     - In shift
+     - In capture
+   * - ``scan_en``
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``test_mode``
+     - 1
+     - 0
+     - 1
+     - 1
+   * - ``scan_in``
+     - 169
+     -
+     - chain inputs
+     -
+   * - ``scan_out``
+     - 169
+     -
+     - chain outputs
+     -
+
+Scan shifts at 100 MHz on both clocks. ``test_mode`` forces the clock gates of the tiles open and must be held at 1 throughout test. All 35,879 flip-flops of both levels are on chains, and chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Contents
+     - Clock
+     - Length
+   * - 0 to 127
+     - chain 32r + n runs through chain n of the four tiles of tile row r, west to east
+     - ``clk``
+     - 204 or 208 (at most 248)
+   * - 128 to 167
+     - the ``clk`` flip-flops of the top
+     - ``clk``
+     - 234 or 235 (at most 250)
+   * - 168
+     - the ``aclk`` flip-flops of the top
+     - ``aclk``
+     - 107 (at most 250)
+
+The ASAP7 scan flip-flops have only an inverted output, and each stage inverts its data. ``stc_core_scan_chains.csv`` gives for each chain its ports, clock, length and whether ``scan_out`` shows the inverse of what entered at ``scan_in``. ``stc_core_scan_cells.csv`` lists each chain's flip-flops from ``scan_in`` on, with whether each holds the inverse of the bit that entered. Both are traced on the routed netlists as ``make check-scan-core`` traces them, and that check shifts a pattern through every chain in simulation. The chain lengths and cell order come from run stc_core-04 and change with every placement.
+
+Checks of the views
+-------------------
+
+Two checks compare the hand-off views with the layouts. Each also runs once on a spoiled input, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What is compared
+     - Spoiled input
+   * - ``make check-views-lef``
+     - the floorplan check of the routed tile, then each signal pin of the abstract against the routed tile (layer, shape, direction), each pin's edge, the order along each edge, the VDD and VSS pins against the tile's M6 straps, the obstructions (M1 to M6 over the whole tile, nothing above), and each exit pin against the entry pin of the neighbouring tile across the channel in the routed top
+     - ``w_out_data[0]`` moved 1 um north in a copy of the abstract
+   * - ``make check-views-timing``
+     - the setup and hold slack at each pin of each tile (the clock, test controls and supplies aside), in the top timed with the Liberty view of the tile and in flat timing of both netlists and their parasitics, at SS and FF, with the same written ``func`` constraints
+     - the clock-to-output of ``d_out_data[7]`` made 100 ps later in a copy of the view
+
+The timing check allows 5 ps between the two, because the routed ECO repairs hold against the Liberty views with 5 ps of margin. A view that errs by more can hide a hold miss from the sign-off of the top.
+
+On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. The Liberty views do not agree with flat timing to 5 ps. The largest differences are below (Liberty view minus flat, a positive figure being optimistic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - tile to tile
+     - +45.4 ps
+     - +61.9 ps
+     - +21.2 ps
+     - +38.7 ps
+   * - band to tile
+     - +72.8 ps
+     - -36.6 ps
+     - +33.1 ps
+     - -22.3 ps
+   * - tile to band
+     - +9.1 ps
+     - +9.2 ps
+     - +3.3 ps
+     - +6.0 ps
+
+The views are optimistic on most pins, by about 20 ps at SS. On the worst path of each group the difference is smaller but still over the bound, and at FF it hides a miss. Flat timing finds the tile-to-tile hold miss from tile (1,1) into tile (1,2), which the views pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path of the group
+     - Corner
+     - Liberty view
+     - Flat
+   * - tile to tile, hold
+     - FF
+     - +5.7 ps
+     - -6.5 ps
+   * - band to tile, hold
+     - FF
+     - -13.7 ps
+     - -20.7 ps
+   * - tile to band, setup
+     - SS
+     - -48.8 ps
+     - -57.3 ps
+
+The largest pessimistic figure, -36.6 ps for hold at SS, is at ``a_in_data[203]`` of tile (0,3). That net crosses the north band with a slew of 300 ps at the pin, while the views' setup and hold arcs are single values that do not depend on the input slew. We have not separated the other causes. One more difference is that the top's 5% derates apply to the tile's internal clock and data paths in flat timing, but not to a check arc of the view.
+
+Until the views agree, timing across the tile boundary must be signed off flat (``make check-flat-timing``). The paths of the chip to and from the core end at band registers, except those of ``scan_in[127:0]`` and ``scan_out[127:0]``, which reach the tiles directly but have 5 ns budgets in shift.
+
+Open items and what was not checked
+-----------------------------------
+
+The top is not signed off (run stc_core-04). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - setup at SS
+     - -57.0 ps on 220 of 26,814 endpoints
+     - the pruning unit's stage-3 sums, and tile (1,3)'s drain into the result stage's converter
+   * - ``op_ready`` output
+     - -25.4 ps at SS
+     - from the register ``u_sequencer.op_ready`` to its pin, 5 of 453 output endpoints
+   * - hold
+     - -4.2 ps at SS, -14.1 ps at FF (227 endpoints)
+     - the ECO rerouted the nets of the activation skew registers and of tile (0,2)'s activation inputs, and a second round did not finish routing
+   * - slew
+     - 9 pins over 320 ps at SS, worst 391 ps
+     - on the ``op_act`` input stretch
+   * - port skew of ``clk``
+     - 44.3 ps against 41.7 ps
+     - ``u_sequencer.prune_event`` is clocked early
+   * - flat timing
+     - setup -57.3 ps at SS, hold -20.7 ps at FF, tile to tile hold -6.5 ps at FF
+     - the same paths as above, seen through the tiles' netlists
+   * - skew across both levels
+     - 184.1 ps at SS, 112.7 ps at FF against 100 ps, neighbouring tile clock pins 55.0 ps apart at FF against 15 ps
+     - tile (1,2)'s pin buffer hangs on a leaf buffer in the channel east of column 2
+   * - ``aclk`` balance
+     - ``aclk`` registers 74 ps after the ``clk`` registers at SS
+     - the balance made at the tree does not hold on extracted parasitics
+
+Parts of the layout were not checked, each for the reason given:
+
+- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 353,557 in the top) are not judged.
+- ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell pins and extracted no device, and the run of the top traced the tiles to their pins without looking inside.
+- ASAP7 has no antenna rules, and antennas were not checked.
+- Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.
+- The static drop was computed with ideal supplies at the bump sites, and no dynamic drop was computed.
+- The sign-off of the top times the tiles through their Liberty views, which differ from flat timing as given above.
