@@ -112,7 +112,7 @@ Both clocks are timed together as synchronous clocks, so AXI-to-core transfers a
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each goes through a two-flop synchronizer wrapper and then a registered distribution tree, and every register that needs a reset takes it synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The top drives each tile's ``rst_n`` from a register of its own, and the tile registers it once more. Datapath registers have no reset.
 
-Modes are ``func`` (both clocks at speed, ``scan_en`` and ``test_mode`` held at 0) and ``shift`` (both clocks at 10 ns, ``scan_en`` held at 1, ``test_mode`` left free so that the gated registers keep their clock in the timer). The flow's own constraints leave both pins free, so shift paths get hold repair with the rest.
+Modes are ``func`` (both clocks at speed, ``scan_en`` and ``test_mode`` held at 0) and ``shift`` (both clocks at 10 ns, ``scan_en`` held at 1, ``test_mode`` left free so that the gated registers keep their clock in the timer). The flow's own constraints leave both pins free, so shift paths get hold repair with the rest. From the clock tree on, the flow times ``scan_en`` against the 10 ns shift cycle (12 ``clk`` or 6 ``aclk`` cycles for setup, hold at the launch edge), because the tester changes it only between shift and capture. Timed at speed, its fanout showed -143.9 ps at global route and drew repair away from functional paths. The scan shift simulation of every chain, which holds ``scan_en`` steady while it shifts at 10 ns, is the evidence for this exception. The sign-off modes hold ``scan_en`` constant, so no sign-off mode times its network.
 
 Uncertainty is 25 ps for setup and 8 ps for hold, with 5% on-chip variation early and late on cells and nets. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
 
@@ -205,7 +205,34 @@ The top's ports by edge:
      - ``s_axi_*``, ``aclk``, ``aresetn``
      - 114
 
-``clk`` enters at the middle of the west edge. An H-tree over the array reaches the 16 tile clock pins, which sit at the same place on every tile, and the band registers get branches that match the tile pins' latency plus the tile's own insertion delay. Skew is held to 100 ps across both levels, checked by flat timing. Neighbouring tiles exchange 215 bits west to east and 256 north to south, flop to flop, so their clock pins must agree within 15 ps at FF.
+``clk`` enters at the middle of the west edge. Skew is held to 100 ps across both levels, checked by flat timing. Neighbouring tiles exchange 215 bits west to east and 256 north to south, flop to flop, so their clock pins must agree within 15 ps at FF.
+
+The 16 tile clock pins sit at the middle of each tile's west edge, on a grid of the tile pitch (82.08 um, a whole number of sites and rows). A strong buffer beside the port feeds two trees:
+
+- The H-tree to the tile pins. A trunk buffer in the channel between tile rows 1 and 2 drives the root, midway between the column pairs. The root drives two L0 buffers one pitch east and west in the same channel. Each L0 drives two L1 buffers one pitch north and south over the tiles on M7, and each L1 sits in a channel between two tile rows and drives the four tile pins of its 2 x 2 block, half a pitch away in each direction. Every pin thus sees the same wire and the same buffers. The buffers are placed and fixed by the flow (flow/stc_core/clock_htree.tcl), the nets get a rule of double width and spacing, and neither is touched by repair.
+- Four band taps, one in the middle of each band, each fed by its own chain of fixed buffers at most 100 um apart. Each register joins the tap of its band, and the tree builder builds a short tree below each tap. One tree for the whole ring of bands had left its registers 130 ps apart after balancing, because its branch points fell over the tiles.
+
+The band trees are evened out branch by branch, and each tap is then delayed until its registers meet the middle of the tiles' registers, the tile pin plus the mean of the tile's earliest and latest insertion delay (155.0 and 183.4 ps at SS in the tile's view). The ``aclk`` tree is delayed at its pin to the mean of the ``clk`` registers. The latency budget at SS, with placement parasitics after the clock-tree stage of run stc_core-05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Latency at SS
+   * - port to tile pin, H-tree as built
+     - 310 ps (all 16 pins within 2.2 ps)
+   * - trunk delay so that the tiles meet the latest band
+     - 4 buffers, tile pins at 412 ps
+   * - tile insertion, earliest to latest register
+     - 155 to 183 ps
+   * - band registers, as built below their taps
+     - west 338, north 541, south 589, east 561 ps (means)
+   * - band registers after the tap delays
+     - 558 to 624 ps, mean 594 ps
+   * - ``aclk`` registers after 20 buffers at the pin
+     - 604 ps
+
+The south band's tree is the longest, so it sets the latency of everything else. More taps along the south and north bands would shorten every path that two registers do not share.
 
 Sizes
 -----

@@ -1,13 +1,15 @@
 # CLOCK BALANCE
-# The tree builder leaves the clk sinks over 150 ps apart: its buffers cannot
-# sit over the tiles, so the branches to the thin bands, the east band most,
-# take detours. Delay buffers are added top-down, level by level, in front of
-# each branch whose latest sink lies more than one buffer below the target, so
-# every branch ends within one buffer of it. A tile's clock pin counts with the
-# tile's own insertion delay, so the tiles' registers line up with the top's.
+# The tree builder left the band registers' branches over 150 ps apart: its
+# buffers cannot sit over the tiles, so the branches to the thin bands, the
+# east band most, take detours. Delay buffers are added top-down, level by
+# level, in front of each branch whose latest sink lies more than one buffer
+# below the target, so every branch ends within one buffer of it. A tile's
+# clock pin, where one hangs below the root, counts with the tile's own
+# insertion delay.
 
-# Late insertion delay of the tile at SS, from the clock-tree arc of its view
-proc stc_core_tile_insertion {} {
+# Insertion delay of the tile at SS, from the clock-tree arc of its view:
+# type max_clock_tree_path (the latest register) or min_clock_tree_path.
+proc stc_core_tile_insertion {{type max_clock_tree_path}} {
   foreach library $::env(SLOW_LIB_FILES) {
     if {[file tail $library] ne "stc_tile_slow.lib"} {
       continue
@@ -15,14 +17,19 @@ proc stc_core_tile_insertion {} {
     set handle [open $library]
     set text [read $handle]
     close $handle
-    if {[regexp {max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    set pattern [string cat $type {;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {[regexp $pattern $text -> value]} {
       return $value
     }
   }
-  utl::error FLW 965 "No max_clock_tree_path arc found in the tile's slow view."
+  utl::error FLW 965 "No $type arc found in the tile's slow view."
 }
 
 # A buffer that drives a net; dummy loads of the tree drive nothing.
+proc stc_core_is_dummy {cell} {
+  return [expr {[regexp {^BUF} [get_property $cell ref_name]] && ![stc_core_is_buffer $cell]}]
+}
+
 proc stc_core_is_buffer {cell} {
   if {![regexp {^BUF} [get_property $cell ref_name]]} {
     return 0
@@ -41,6 +48,9 @@ proc stc_core_subtree_max {net} {
   set latest ""
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
+    if {[stc_core_is_dummy $cell]} {
+      continue
+    }
     if {[stc_core_is_buffer $cell]} {
       set value [stc_core_subtree_max [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
     } else {
@@ -62,6 +72,9 @@ proc stc_core_sink_arrivals {net} {
   set arrivals {}
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
+    if {[stc_core_is_dummy $cell]} {
+      continue
+    }
     if {[stc_core_is_buffer $cell]} {
       lappend arrivals {*}[stc_core_sink_arrivals [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
     } else {
@@ -75,10 +88,11 @@ proc stc_core_sink_arrivals {net} {
   return $arrivals
 }
 
-proc stc_core_balance_clock {port fraction step} {
+# root: the net at the top of the tree to balance
+proc stc_core_balance_clock {root fraction step} {
   global stc_core_max stc_core_insertion
   set stc_core_insertion [stc_core_tile_insertion]
-  set root [[[[ord::get_db_block] findBTerm $port] getNet] getName]
+  set port $root
 
   set arrivals [lsort -real [stc_core_sink_arrivals [get_nets $root]]]
   set target [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
@@ -93,9 +107,23 @@ proc stc_core_balance_clock {port fraction step} {
     set stc_core_max [dict create]
     set next {}
     foreach name $level {
+      set branches [llength $next]
+      set early {}
+      set early_latest ""
       foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
         set cell [get_cells -of_objects $pin]
+        if {[stc_core_is_dummy $cell]} {
+          continue
+        }
         if {![stc_core_is_buffer $cell]} {
+          # A register that the tree builder left on a trunk net
+          set value [get_property $pin arrival_max_rise]
+          if {$value < $target - $step} {
+            lappend early $pin
+            if {$early_latest eq "" || $value > $early_latest} {
+              set early_latest $value
+            }
+          }
           continue
         }
         set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
@@ -110,6 +138,19 @@ proc stc_core_balance_clock {port fraction step} {
             -buffer_name clock_balance_[incr added] -net_name clock_balance
         }
         lappend next [get_full_name $output]
+      }
+
+      # Registers on a trunk net get a delay chain of their own.
+      if {[llength $early] && [llength $next] > $branches} {
+        set count [expr {int(($target - $early_latest) / $step)}]
+        set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $early 0]]] getLocation]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        for {set index 0} {$index < $count} {incr index} {
+          insert_buffer -net [get_full_name [get_nets -of_objects [lindex $early 0]]] -load_pins $early \
+            -buffer_cell BUFx4_ASAP7_75t_L \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name clock_balance_[incr added] -net_name clock_balance
+        }
       }
     }
     if {$added} {

@@ -3,53 +3,109 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source flow/stc_core/clock_balance.tcl
-stc_core_balance_clock clk 0.97 40.0
-
 source flow/stc_core/tile_clock_pins.tcl
-stc_core_balance_tile_pins 40.0
 
-# ACLK BALANCE
-# The aclk tree is built alone and is shorter than the clk tree, whose
-# registers wait for the tiles' insertion delay. Buffers at the aclk pin bring
-# the mean arrival of its registers to within half a buffer of the clk
-# registers' at SS.
-set aclk_pin [[ord::get_db_block] findBTerm aclk]
+# TILE PINS
+# The H-tree of clock_htree.tcl drives them; the tree builder built only the
+# band trees below their taps and the aclk tree.
+set pins {}
+foreach pin [stc_core_tile_clock_pins] {
+  lappend pins [get_property $pin arrival_max_rise]
+}
+set pin_mean [stc_core_mean $pins]
+utl::info FLW 964 [format "H-tree: tile clock pins from %.1f to %.1f ps." \
+  [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+
+# BAND REGISTERS
+# Each band tree's branches are evened out first, then its tap is delayed
+# until the mean arrival of its registers at SS meets the middle of the tiles'
+# registers: the tile pin plus the mean of the tile's earliest and latest
+# insertion delay.
+set insertion [expr {([stc_core_tile_insertion max_clock_tree_path] + [stc_core_tile_insertion min_clock_tree_path]) / 2.0}]
+set target [expr {$pin_mean + $insertion}]
+
+# Delay buffers in front of the loads of a clock net, at (x, y) um, until the
+# mean of the arrivals that $measure returns is within half a buffer of the
+# target.
+proc stc_core_delay_tap {net loads x y measure target name} {
+  set mean [stc_core_mean [{*}$measure]]
+  utl::info FLW 961 [format "%s: mean arrival %.1f ps before the delay, target %.1f ps." $name $mean $target]
+  set step 25.0
+  set count 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set missing [expr {int(round(($target - $mean) / $step))}]
+    if {$missing <= 0} {
+      break
+    }
+    for {set index 0} {$index < $missing} {incr index} {
+      insert_buffer -net $net -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name ${name}_[incr count] -net_name $name
+      set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    }
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [stc_core_mean [{*}$measure]]
+    set step [expr {($mean - $previous) / $missing}]
+  }
+  utl::info FLW 962 [format "%s: %d delay buffers, mean arrival %.1f ps against %.1f ps." \
+    $name $count $mean $target]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set latest 0.0
+foreach band {west north south east} {
+  stc_core_balance_clock clk_band_$band 0.97 25.0
+  set latest [expr {max($latest, [stc_core_mean [stc_core_sink_arrivals [get_nets clk_band_$band]]])}]
+}
+
+# Where a band's registers come later than the tiles', the H-tree trunk takes
+# the delay instead.
+proc stc_core_tile_pin_arrivals {} {
+  return [lmap pin [stc_core_tile_clock_pins] {get_property $pin arrival_max_rise}]
+}
+if {$latest > $target + 12.5} {
+  lassign [[$block findInst htree_trunk] getLocation] x y
+  stc_core_delay_tap [get_full_name [get_nets -of_objects [get_pins htree_trunk/A]]] [get_pins htree_trunk/A] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] stc_core_tile_pin_arrivals \
+    [expr {$latest - $insertion}] clk_trunk_delay
+  set pin_mean [stc_core_mean [stc_core_tile_pin_arrivals]]
+  set target [expr {$pin_mean + $insertion}]
+}
+
+foreach band {west north south east} {
+  set tap [get_pins htree_${band}_tap/A]
+  lassign [[$block findInst htree_${band}_tap] getLocation] x y
+  stc_core_delay_tap [get_full_name [get_nets -of_objects $tap]] $tap [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [list stc_core_sink_arrivals [get_nets clk_band_$band]] $target clk_${band}_delay
+}
+
+# ACLK
+# The aclk tree is built alone and is shorter than the band registers' tree.
+# Buffers at the aclk pin bring the mean arrival of its registers to that of
+# the clk registers at SS.
+set aclk_pin [$block findBTerm aclk]
 set pin_box [$aclk_pin getBBox]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set y [expr {[$pin_box yMin] / double($dbu) - 6.0}]
-
-set clk_mean [stc_core_mean [stc_core_register_arrivals clk]]
-set aclk_mean [stc_core_mean [stc_core_register_arrivals aclk]]
-utl::info FLW 961 [format "Mean register arrival before balancing: clk %.1f ps, aclk %.1f ps." $clk_mean $aclk_mean]
-
-set step 40.0
-set count 0
-for {set round 1} {$round <= 3} {incr round} {
-  set missing [expr {int(round(($clk_mean - $aclk_mean) / $step))}]
-  if {$missing <= 0} {
-    break
-  }
-  for {set index 0} {$index < $missing} {incr index} {
-    insert_buffer -net [[$aclk_pin getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [list $x $y] -buffer_name aclk_delay_[incr count] -net_name aclk_delay
-  }
-  estimate_parasitics -placement
-  set previous $aclk_mean
-  set aclk_mean [stc_core_mean [stc_core_register_arrivals aclk]]
-  set step [expr {($aclk_mean - $previous) / $missing}]
-}
-utl::info FLW 962 [format "%d delay buffers at the aclk pin: clk %.1f ps, aclk %.1f ps." $count $clk_mean $aclk_mean]
+set aclk_net [[$aclk_pin getNet] getName]
+stc_core_delay_tap $aclk_net [get_pins -of_objects [get_nets $aclk_net] -filter "direction==input"] $x $y \
+  {stc_core_register_arrivals aclk} [stc_core_mean [stc_core_register_arrivals clk]] aclk_delay
 
 # PORT BUDGETS ON THE BUILT TREE
 # The flow's SDC was written before the tree. Read with the tree built, the
 # port delays count from the registers' mean clock arrival at each corner.
 set ::clock_tree_built 1
 read_sdc $::env(STC_CORE_SDC)
+source constraints/stc_core/scan_enable.sdc
 estimate_parasitics -placement
 
 # REPAIR
-# Setup is repaired at the slow corner and hold at both.
+# Setup is repaired at the slow corner and hold at both. Slew and capacitance
+# keep 20% margin, because the long operand input wires came out over the slew
+# limit after extraction (run stc_core-04).
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 source flow/stc_core/hold_padding.tcl
 detailed_placement
 repair_design_helper

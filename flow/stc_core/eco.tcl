@@ -74,7 +74,7 @@ foreach pin [all_registers -clock_pins] {
 
 # REPAIR
 source flow/stc_core/hold_padding.tcl
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
 
 # Only new and resized cells move: the others are locked while the placer

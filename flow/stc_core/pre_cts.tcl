@@ -37,3 +37,25 @@ utl::info FLW 970 "$moved cells behind op_valid moved beside the op_ pins."
 # The platform estimates clock wires at 51 ohm/um, where the trees route on
 # M6 and M7 at 12.
 set_wire_rc -clock -layer M6
+
+# op_ready leaves its register inverted (the scan flip-flops have only QN),
+# and the placer put the inverter and the buffers after it with the rest of
+# the sequencer in the north band, so the port's path ran 370 um north and
+# back (run stc_core-04, -25.4 ps). They join the register beside the pins.
+set port_net [get_nets [[[$block findBTerm op_ready] getNet] getName]]
+set cell [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction==output"]]
+set register [sta::sta_to_db_inst [get_cells u_sequencer.op_ready*]]
+lassign [$register getLocation] x y
+set moved 0
+while {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+  set inst [sta::sta_to_db_inst $cell]
+  $inst setLocation [expr {$x + round(2.0 * $dbu)}] $y
+  $inst setPlacementStatus PLACED
+  incr moved
+  set input [get_pins -of_objects $cell -filter "direction==input"]
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]]
+}
+utl::info FLW 908 "$moved buffers and inverters in front of op_ready moved beside its register."
+
+# TILE CLOCK H-TREE
+source flow/stc_core/clock_htree.tcl

@@ -4,3 +4,9 @@
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source flow/stc_core/hold_padding.tcl
+
+# SLEW MARGIN
+# As after the clock tree, repair after global routing keeps 20% margin on
+# slew and capacitance.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20

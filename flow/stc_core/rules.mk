@@ -80,7 +80,7 @@ stc_core-place: stc_core-floorplan
 	    && $(call stc_core_check,shift,3_place)'
 
 # CLOCK TREE AND ROUTING
-STC_CORE_CTS_HOOKS := $(addprefix flow/stc_core/,pre_cts.tcl clock_tree.tcl clock_balance.tcl tile_clock_pins.tcl \
+STC_CORE_CTS_HOOKS := constraints/stc_core/scan_enable.sdc $(addprefix flow/stc_core/,pre_cts.tcl clock_htree.tcl clock_tree.tcl clock_balance.tcl tile_clock_pins.tcl \
   clock_arrival.tcl reports.tcl hold_padding.tcl)
 STC_CORE_REPORT_HOOKS := $(addprefix flow/stc_core/,clock_arrival.tcl reports.tcl)
 
