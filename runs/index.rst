@@ -96,3 +96,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,892.5 of its own
      - 477edbe
+   * - :doc:`stc_core-05-grt`
+     - stc_core
+     - global route (clock rebuilt on the placement of stc_core-04)
+     - -63.0 (-6.2 functional)
+     - -98.5
+     - +3.8 (FF)
+     - 0
+     - -
+     - 16 tiles and 7,902.1 of its own
+     - 9d41e4e

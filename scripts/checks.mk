@@ -76,11 +76,16 @@ check-ir-sum: scripts/ir_sum.py
 PICTURE_GROUPS_stc_core := u_operand_skew.g_row* u_operand_skew.g_column* u_prune* u_sequencer* \
   u_axi_slave* u_event_counters* u_result_stage* hold*
 PICTURE_GROUPS_stc_tile := *select_multiply* *g_tree_row* *g_accumulator* *drain_lane* *a_out_data* *w_out_data* hold*
+# GROUPS=clock draws the top's clock: the H-tree and band chains with their
+# nets (white), the delay buffers and the band and aclk trees.
+PICTURE_GROUPS_clock := htree_* clk_*_delay* aclk_delay* clock_balance* clkbuf* hold*
+PICTURE_NETS_clock := htree_*_clk
 
 .PHONY: picture
 picture: scripts/layout_picture.tcl scripts/layout_picture.py
 	@test -n "$(LEVEL)" -a -n "$(STAGE)" -a -n "$(NAME)" || { echo "picture needs LEVEL, STAGE and NAME"; exit 1; }
 	@mkdir -p $(CHECKS_WORK)
 	ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/$(or $(VARIANT),base)/$(STAGE).odb BOXES=$(CHECKS_WORK)/$(NAME).boxes \
-	  PICTURE_GROUPS="$(PICTURE_GROUPS_$(LEVEL))" $(CHECKS_OPENROAD) scripts/layout_picture.tcl
+	  PICTURE_GROUPS="$(PICTURE_GROUPS_$(or $(GROUPS),$(LEVEL)))" PICTURE_NETS="$(PICTURE_NETS_$(GROUPS))" \
+	  $(CHECKS_OPENROAD) scripts/layout_picture.tcl
 	python3 scripts/layout_picture.py $(CHECKS_WORK)/$(NAME).boxes runs/pictures/$(NAME).png 900

@@ -18,6 +18,7 @@ COLOURS = [
 ]
 BLOCK = (45, 60, 85)
 BLOCK_EDGE = (150, 170, 200)
+NET = (255, 255, 255)
 
 
 def write_png(path, width, height, pixels):
@@ -58,6 +59,7 @@ def main():
 
     blocks = []
     cells = []
+    nets = []
     for line in lines[1:]:
         if not line:
             continue
@@ -65,6 +67,8 @@ def main():
         box = (int(left), int(bottom), int(right), int(top))
         if group == "block":
             blocks.append(box)
+        elif group == "net":
+            nets.append(box)
         else:
             cells.append((int(group), box))
 
@@ -74,6 +78,8 @@ def main():
         fill(box[0] + inset, box[1] + inset, box[2] - inset, box[3] - inset, BLOCK)
     for group, box in sorted(cells, key=lambda item: item[0]):
         fill(*box, COLOURS[group % len(COLOURS)])
+    for box in nets:
+        fill(*box, NET)
 
     write_png(png_path, width, height, pixels)
 

@@ -27,4 +27,42 @@ foreach inst [$block getInsts] {
   }
   puts $handle "$group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
+
+# NETS
+# Nets named in PICTURE_NETS are drawn as lines from the driver to each load,
+# first along x, then along y.
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  set half [expr {[$block getDbUnitsPerMicron] * 2 / 5}]
+  foreach net [$block getNets] {
+    set matched 0
+    foreach pattern $::env(PICTURE_NETS) {
+      if {[string match $pattern [$net getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$iterm isOutputSignal]} {
+        set driver $point
+      } else {
+        lappend loads $point
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign $driver x0 y0
+    foreach load $loads {
+      lassign $load x1 y1
+      puts $handle "net [expr {min($x0, $x1) - $half}] [expr {$y0 - $half}] [expr {max($x0, $x1) + $half}] [expr {$y0 + $half}]"
+      puts $handle "net [expr {$x1 - $half}] [expr {min($y0, $y1) - $half}] [expr {$x1 + $half}] [expr {max($y0, $y1) + $half}]"
+    }
+  }
+}
 close $handle

@@ -8,6 +8,8 @@ The picture is the routed top of run stc_core-04 after its ECO (394.47 um square
 
 **Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-04). The top `stc_core` is routed to GDS with no router violation and has had its whole sign-off run (run stc_core-04, after one routed ECO): it misses 1.2 GHz at SS by 57 ps, hold by a few ps at FF, the clock skew across both levels and the neighbour tile clock-pin skew, and passes DRC on the sampled windows, LVS, IR drop, power, equivalence and the function checks. Every open item is listed in `signoff/pending` with its figure. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
 
+The flow at this commit differs from the one that made run stc_core-04 (commit 477edbe): the top's clock is now a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan). That flow has been run to global route only (run stc_core-05): the tile pins lie within 3.2 ps, the functional paths are within 6.2 ps of closing at SS and hold passes at both corners, but it is not yet routed or signed off, so every sign-off figure below is still run stc_core-04's.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run or check |
@@ -18,8 +20,8 @@ The picture is the routed top of run stc_core-04 after its ECO (394.47 um square
 | hold, top | SS and FF | -4.2 ps SS, -14.1 ps FF after the routed ECO (open) | stc_core-04, sign-off |
 | AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 514.6 ps, `clk` registers 440.8 ps mean at SS, 74 ps apart (sign-off; not balanced on extracted parasitics, open) | stc_core-04 |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 20.2 ps; top registers 82.7 ps (sign-off); across both levels 184.1 ps SS, 112.7 ps FF (open) | stc_tile-04, stc_core-04, `make check-flat-timing` |
-| neighbour tile clock pins | 15 ps at FF | 55.0 ps, tile (1,2) late (open) | stc_core-04, `make check-flat-timing` |
+| skew | 100 ps across the hierarchy | tile 20.2 ps; top registers 82.7 ps (sign-off); across both levels 184.1 ps SS, 112.7 ps FF (open); about 87 ps at SS at global route in run stc_core-05, estimated from the clock report | stc_tile-04, stc_core-04, `make check-flat-timing`; stc_core-05 |
+| neighbour tile clock pins | 15 ps at FF | 55.0 ps, tile (1,2) late (open); 3.2 ps at SS at global route in run stc_core-05 (FF not measured) | stc_core-04, `make check-flat-timing`; stc_core-05 |
 | hold buffers | under 8% of cell area | tile 1.81%; top 7.83% | `make check-cells-routed` on stc_tile-04, stc_core-04 |
 | SLVT share | at most 28% of cells | tile 23.1%, top 3.8% | `make check-cells-routed` on stc_tile-04, stc_core-04 |
 | scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile`, `make check-scan-core` on stc_core-04 |
