@@ -10,3 +10,15 @@ set_multicycle_path -setup -end 12 -from [get_ports scan_en] -to [get_clocks clk
 set_multicycle_path -hold -end 11 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup -end 6 -from [get_ports scan_en] -to [get_clocks aclk]
 set_multicycle_path -hold -end 5 -from [get_ports scan_en] -to [get_clocks aclk]
+
+# SCAN PORTS
+# scan_in and scan_out carry data only while shifting, at 10 ns, so they take
+# the same exception.
+set_multicycle_path -setup -end 12 -from [get_ports {scan_in[*]}] -to [get_clocks clk]
+set_multicycle_path -hold -end 11 -from [get_ports {scan_in[*]}] -to [get_clocks clk]
+set_multicycle_path -setup -end 6 -from [get_ports {scan_in[*]}] -to [get_clocks aclk]
+set_multicycle_path -hold -end 5 -from [get_ports {scan_in[*]}] -to [get_clocks aclk]
+set_multicycle_path -setup -start 12 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold -start 11 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+set_multicycle_path -setup -start 6 -from [get_clocks aclk] -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold -start 5 -from [get_clocks aclk] -to [get_ports {scan_out[*]}]

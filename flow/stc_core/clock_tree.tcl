@@ -38,8 +38,9 @@ proc stc_core_delay_tap {net loads x y measure target name} {
       break
     }
     for {set index 0} {$index < $missing} {incr index} {
+      # A step of 2 um between buffers keeps their nets from crowding one spot.
       insert_buffer -net $net -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
-        -location [list $x $y] -buffer_name ${name}_[incr count] -net_name $name
+        -location [list [expr {$x + 2.0 * $count}] $y] -buffer_name ${name}_[incr count] -net_name $name
       set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
     }
     estimate_parasitics -placement
