@@ -26,22 +26,23 @@ set target [expr {$pin_mean + $insertion}]
 
 # Delay buffers in front of the loads of a clock net, at (x, y) um, until the
 # mean of the arrivals that $measure returns is within half a buffer of the
-# target. The first round inserts one buffer and measures what it adds, since
-# buffers 2 um apart add more than the 25 ps assumed: in the first attempt with
-# that spacing ten buffers overshot the west band by 23 ps and aclk by 21 ps.
+# target. Each round inserts seven tenths of the buffers still missing and
+# measures what they added, since a buffer adds more or less than the 25 ps
+# first assumed: buffers 2 um apart added 27 ps each, and the first one at the
+# aclk pin less, because it also takes the tree's load off the port's driver.
+# In the first attempts ten buffers overshot the west band by 23 ps, and a
+# step taken from one buffer overshot aclk by 195 ps.
 proc stc_core_delay_tap {net loads x y measure target name} {
   set mean [stc_core_mean [{*}$measure]]
   utl::info FLW 961 [format "%s: mean arrival %.1f ps before the delay, target %.1f ps." $name $mean $target]
   set step 25.0
   set count 0
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 8} {incr round} {
     set missing [expr {int(round(($target - $mean) / $step))}]
     if {$missing <= 0} {
       break
     }
-    if {$round == 1} {
-      set missing 1
-    }
+    set missing [expr {max(1, int(0.7 * $missing))}]
     for {set index 0} {$index < $missing} {incr index} {
       # A step of 2 um between buffers keeps their nets from crowding one spot.
       insert_buffer -net $net -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
@@ -51,7 +52,7 @@ proc stc_core_delay_tap {net loads x y measure target name} {
     estimate_parasitics -placement
     set previous $mean
     set mean [stc_core_mean [{*}$measure]]
-    set step [expr {max(5.0, ($mean - $previous) / $missing)}]
+    set step [expr {min(40.0, max(15.0, ($mean - $previous) / $missing))}]
   }
   utl::info FLW 962 [format "%s: %d delay buffers, mean arrival %.1f ps against %.1f ps." \
     $name $count $mean $target]
