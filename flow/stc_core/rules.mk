@@ -100,9 +100,9 @@ stc_core-grt: stc_core-cts
 
 stc_core-route: stc_core-grt
 	$(STC_CORE_STAGE) route grt \
-	  "$(STC_CORE_COMMON)" \
+	  "$(STC_CORE_COMMON) flow/stc_core/pre_detail_route.tcl" \
 	  "$(STC_CORE_RESULTS)/5_route.odb $(STC_CORE_RESULTS)/5_route.sdc" \
-	  $(STC_CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(STC_CORE_ORFS) PRE_DETAIL_ROUTE_TCL=flow/stc_core/pre_detail_route.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final stage merges the tile's GDS and ends with each sign-off mode timed
 # at both corners on the extracted parasitics.
