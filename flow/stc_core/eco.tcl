@@ -1,5 +1,5 @@
 # ROUTED ECO
-# Repairs the slew and hold misses left on the routed top, on its extracted
+# Repairs the slew, setup and hold misses left on the routed top, on its extracted
 # parasitics, and routes only what changed. Reads the final database of the
 # base run and writes 5_route.odb and 5_route.sdc of the eco variant, from
 # which the flow's final stage and GDS run again.
@@ -72,9 +72,40 @@ foreach pin [all_registers -clock_pins] {
   utl::info FLW 981 "[$inst getName] hung on clock net [$net getName]: [$buffer getName] beside it."
 }
 
+# BAND TAPS ON EXTRACTED PARASITICS
+# The band trees come out faster routed than at global route, by 46 ps on
+# average against 27 ps for the tile pins, and unevenly: in run stc_core-06 the
+# band means were 506.5 (east) to 543.6 ps (north) against 562.1 ps for the
+# tiles' registers, which left hold misses into the tiles and the skew across
+# both levels near 100 ps. Each band tap gets the delay buffers, in front of
+# its input and beside it, that bring its mean nearest the tiles' registers.
+# A BUFx4 there adds about 26 ps (27 ps at the tree on placement parasitics).
+source flow/stc_core/clock_balance.tcl
+source flow/stc_core/tile_clock_pins.tcl
+set stc_core_insertion [stc_core_tile_insertion]
+set insertion [expr {([stc_core_tile_insertion max_clock_tree_path] + [stc_core_tile_insertion min_clock_tree_path]) / 2.0}]
+set pin_mean [stc_core_mean [lmap pin [stc_core_tile_clock_pins] {get_property $pin arrival_max_rise}]]
+set target [expr {$pin_mean + $insertion}]
+set dbu [$block getDbUnitsPerMicron]
+foreach band {west north south east} {
+  set mean [stc_core_mean [stc_core_sink_arrivals [get_nets clk_band_$band]]]
+  set missing [expr {int(round(($target - $mean) / 26.0))}]
+  utl::info FLW 983 [format "ECO: clk_band_%s mean %.1f ps against %.1f ps, %d delay buffers." \
+    $band $mean $target [expr {max(0, $missing)}]]
+  set tap [$block findInst htree_${band}_tap]
+  lassign [$tap getLocation] x y
+  for {set index 1} {$index <= $missing} {incr index} {
+    set input [get_full_name [get_nets -of_objects [get_pins htree_${band}_tap/A]]]
+    insert_buffer -net $input -load_pins [get_pins htree_${band}_tap/A] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu) - 2.0 * $index}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_${band}_delay_$index -net_name eco_${band}_delay
+  }
+}
+
 # REPAIR
 source flow/stc_core/hold_padding.tcl
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 2 -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
 repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
 
 # Only new and resized cells move: the others are locked while the placer

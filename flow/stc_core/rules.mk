@@ -125,7 +125,7 @@ stc_core-final: stc_core-route
 # $(1) round's variant, $(2) the variant that it reads, $(3) hold margin (ps)
 define stc_core_eco
 	$(STC_CORE_STAGE) $(1) $(if $(filter base,$(2)),final,$(2)) \
-	  "$(STC_CORE_COMMON) $(STC_CORE_TILE_GDS) flow/stc_core/eco.tcl flow/stc_core/hold_padding.tcl \
+	  "$(STC_CORE_COMMON) $(STC_CORE_TILE_GDS) flow/stc_core/eco.tcl flow/stc_core/hold_padding.tcl flow/stc_core/clock_balance.tcl flow/stc_core/tile_clock_pins.tcl \
 	   flow/stc_core/final_report.tcl flow/stc_core/final_timing.tcl $(STC_CORE_REPORT_HOOKS)" \
 	  "$(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.odb $(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.gds \
 	   $(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.spef \
