@@ -373,9 +373,24 @@ The views are optimistic on most pins, by about 20 ps at SS. On the worst path o
      - -48.8 ps
      - -57.3 ps
 
-The largest pessimistic figure, -36.6 ps for hold at SS, is at ``a_in_data[203]`` of tile (0,3). That net crosses the north band with a slew of 300 ps at the pin, while the views' setup and hold arcs are single values that do not depend on the input slew. We have not separated the other causes. One more difference is that the top's 5% derates apply to the tile's internal clock and data paths in flat timing, but not to a check arc of the view.
+The largest pessimistic figure, -36.6 ps for hold at SS, is at ``a_in_data[203]`` of tile (0,3). That net crosses the north band with a slew of 300 ps at the pin.
+
+A study on copies of run stc_core-04's files separated the causes, removing one at a time on named pins. Nothing from it is in the flow yet.
+
+- The setup and hold arcs are single values taken at 0 ps input slew. At ``a_in_data[203]`` this accounts for +69.6 ps of setup and -55.8 ps of hold at SS.
+- ``write_timing_model`` ignores ``set_timing_derate``, so the check arcs lose the 5% derate on the tile's internal clock and data delay, about 10 ps at SS and 6 ps at FF, optimistic.
+- Each output has one clock-to-output arc, from the late arrival, which the top also uses for hold. Behind the 64-load buffer net of ``w_out_data[108]`` the early arrival is 54 ps sooner at SS, and this is most of the hidden tile-to-tile hold miss.
+- The view session clocks the tile with an ideal edge, while the H-tree delivers about 31 ps of slew at SS and 16 ps at FF (about 4 ps of arc at FF).
+- In the flat reference, OpenSTA's slack at a pin inside a path includes more reconvergence credit than the path's own slack (up to 38 ps at ``d_in_data[39]``), so the check compares unlike figures there.
+
+With check tables over input slew, an early view read with ``read_liberty -min``, the clock pin slew set and the credit left out on both sides, the largest difference fell to 30.7 ps at SS and 13.7 ps at FF in that study. What remained lay on tile-to-tile pins whose output net inside the tile carries more than 2 fF of wire, where the flat session appears to lose part of the tile's own wire when it joins the two SPEF files. The views of the hand-off are still the old ones.
 
 Until the views agree, timing across the tile boundary must be signed off flat (``make check-flat-timing``). The paths of the chip to and from the core end at band registers, except those of ``scan_in[127:0]`` and ``scan_out[127:0]``, which reach the tiles directly but have 5 ns budgets in shift.
+
+Netlist simulation
+------------------
+
+The sign-off command's gate-level simulation runs every run of the bench on each level's routed netlist, from three random starts and from all ones, with cells taken from Liberty and no delays. At the top it simulates the routed top netlist with the tiles as their RTL, and at the tile the routed tile netlist in all 16 places inside the top's RTL. The sustained workload (``test=workload``) gave ``FIGURE dense_macs_per_cycle 1024`` in all four starts at both levels, in the sign-off runs of stc_tile-04 and of stc_core-04 after its ECO. That is the stated 1,024 dense MACs per cycle, and 1.23 dense TMAC/s once the clock meets 1.2 GHz. No run has simulated both routed netlists together.
 
 Open items and what was not checked
 -----------------------------------
