@@ -145,21 +145,21 @@ foreach name $touched {
 }
 # The router fails on pins of untouched cells beside a new one whose access
 # the old wires now block (DRT-1231, act_data[361]/SE beside a hold buffer in
-# the first attempt). The signal nets of every cell within 1.5 um across and
-# one row up or down of a touched cell lose their wires too, and keep their
-# guides.
+# the first attempt, data_stage[442]/D of u_operand_skew in run stc_core-06).
+# The signal nets of every cell within 3 um across and two rows up or down of
+# a touched cell lose their wires too, and keep their guides.
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   dict lappend rows [expr {[$box yMin] / 270}] $inst
 }
-set margin_x 1500
+set margin_x 3000
 set neighbours 0
 foreach name $touched {
   set box [[$block findInst $name] getBBox]
   set row [expr {[$box yMin] / 270}]
-  foreach index [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+  foreach index [list [expr {$row - 2}] [expr {$row - 1}] $row [expr {$row + 1}] [expr {$row + 2}]] {
     if {![dict exists $rows $index]} continue
     foreach other [dict get $rows $index] {
       set near [$other getBBox]
@@ -191,7 +191,31 @@ write_db $target_dir/5_eco_placed.odb
 
 # ROUTE
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+# A pin that loses its access points stops the router (DRT-1231). Its net
+# loses its wires too, and the router starts again, at most twice.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set handle [open $::env(LOG_DIR)/6_eco.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  utl::warn FLW 984 "ECO: $pin has no access point; wires of [$net getName] taken up, routing again."
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
