@@ -106,3 +106,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - -
      - 16 tiles and 7,902.1 of its own
      - 9d41e4e
+   * - :doc:`stc_core-06-route`
+     - stc_core
+     - final, GDS, sign-off before the ECO; the ECO stopped in routing (DRT-1231)
+     - -24.3 (-16.0 functional)
+     - -209
+     - -19.6 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,887 of its own
+     - a41c913

@@ -8,20 +8,20 @@ The picture is the routed top of run stc_core-04 after its ECO (394.47 um square
 
 **Status: not signed off.** The tile `stc_tile` gives SIGNOFF PASS on its routed layout (run stc_tile-04). The top `stc_core` is routed to GDS with no router violation and has had its whole sign-off run (run stc_core-04, after one routed ECO): it misses 1.2 GHz at SS by 57 ps, hold by a few ps at FF, the clock skew across both levels and the neighbour tile clock-pin skew, and passes DRC on the sampled windows, LVS, IR drop, power, equivalence and the function checks. Every open item is listed in `signoff/pending` with its figure. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
 
-The flow at this commit differs from the one that made run stc_core-04 (commit 477edbe): the top's clock is now a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan). That flow has been run to global route only (run stc_core-05): the tile pins lie within 3.2 ps, the functional paths are within 6.2 ps of closing at SS and hold passes at both corners, but it is not yet routed or signed off, so every sign-off figure below is still run stc_core-04's.
+The flow at this commit differs from the one that made run stc_core-04 (commit 477edbe): the top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan). Run stc_core-06 took that flow through detailed routing and extraction, and its routed layout had a sign-off run before any ECO (`signoff run signoff/stc_core.toml -D layout=base`). The tile pins lie within 7.1 ps there, but the band trees came out 18 to 56 ps before the tiles' registers, so hold misses by 19.6 ps at FF and setup by 16.0 ps at SS. The ECO that delays the band taps on the extracted parasitics did not finish routing (run stc_core-06), so the sign-off figures of the ECO'd layout below are still run stc_core-04's, and the figures of run stc_core-06 are those of its layout before the ECO. On that layout the ECO stops in detailed routing with DRT-1231 on an untouched pin, so in `make signoff` from a clean checkout the top's ECO stage currently fails, and with it the top's sign-off run and the checks of the routed top. The H-tree already closes the neighbour tile clock pins (3.5 ps at FF) and tile-to-tile hold.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
 | core clock, tile | 1.2 GHz (833 ps), setup at SS | +4.5 ps routed, extracted | stc_tile-04, sign-off |
-| core clock, top | 1.2 GHz, setup at SS | -57.0 ps routed, extracted (220 endpoints; open) | stc_core-04, sign-off |
+| core clock, top | 1.2 GHz, setup at SS | -57.0 ps after the routed ECO (220 endpoints; open); -16.0 ps functional and -24.3 ps on `scan_out[144]` routed before the ECO in run stc_core-06 (open) | stc_core-04, stc_core-06, sign-off |
 | hold, tile | SS and FF | +12.2 ps SS, +7.8 ps FF | stc_tile-04, sign-off |
-| hold, top | SS and FF | -4.2 ps SS, -14.1 ps FF after the routed ECO (open) | stc_core-04, sign-off |
-| AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 514.6 ps, `clk` registers 440.8 ps mean at SS, 74 ps apart (sign-off; not balanced on extracted parasitics, open) | stc_core-04 |
+| hold, top | SS and FF | -4.2 ps SS, -14.1 ps FF after the routed ECO (open); -9.4 ps SS, -19.6 ps FF before the ECO in run stc_core-06 (open) | stc_core-04, stc_core-06, sign-off |
+| AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 74 ps after the `clk` registers at SS (stc_core-04, sign-off); 45.4 ps after them in run stc_core-06, flow timing on extracted parasitics (open) | stc_core-04, stc_core-06 |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 20.2 ps; top registers 82.7 ps (sign-off); across both levels 184.1 ps SS, 112.7 ps FF (open); about 87 ps at SS at global route in run stc_core-05, estimated from the clock report | stc_tile-04, stc_core-04, `make check-flat-timing`; stc_core-05 |
-| neighbour tile clock pins | 15 ps at FF | 55.0 ps, tile (1,2) late (open); 3.2 ps at SS at global route in run stc_core-05 (FF not measured) | stc_core-04, `make check-flat-timing`; stc_core-05 |
+| skew | 100 ps across the hierarchy | tile 20.2 ps; across both levels 184.1 ps SS, 112.7 ps FF after the ECO of run stc_core-04, 168.1 ps SS, 114.3 ps FF before the ECO of run stc_core-06 (open) | stc_tile-04, `make check-flat-timing` on stc_core-04 and stc_core-06 |
+| neighbour tile clock pins | 15 ps at FF | 3.5 ps at FF (run stc_core-06, before its ECO; 55.0 ps in run stc_core-04) | `make check-flat-timing` on stc_core-06 |
 | hold buffers | under 8% of cell area | tile 1.81%; top 7.83% | `make check-cells-routed` on stc_tile-04, stc_core-04 |
 | SLVT share | at most 28% of cells | tile 23.1%, top 3.8% | `make check-cells-routed` on stc_tile-04, stc_core-04 |
 | scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile`, `make check-scan-core` on stc_core-04 |
