@@ -14,13 +14,24 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(STC_CORE_ECO_SOURCE)
 set target_dir $::env(RESULTS_DIR)
 read_db $source_dir/6_final.odb
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
-}
 set ::clock_tree_built 1
 read_sdc constraints/stc_core/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+# Routed nets are timed as extracted. Each net that the ECO makes or changes is
+# estimated from placement: with the extracted parasitics alone the repair
+# timed new nets without wire (EST-0027), so long nets that it split still
+# missed the slew limit after routing (9 pins after the ECO of run stc_core-04).
+# Estimating every net before reading the parasitics stops insert_buffer with
+# EST-0104.
+est::set_parasitics_src placement
+# The platform estimates clock wires at 51 ohm/um; the tree runs on M6 and M7.
+# With that default, the clock nets that the delay buffers below change read up
+# to 124 ps late on a copy of run stc_core-06.
+set_wire_rc -clock -layer M6
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -72,35 +83,165 @@ foreach pin [all_registers -clock_pins] {
   utl::info FLW 981 "[$inst getName] hung on clock net [$net getName]: [$buffer getName] beside it."
 }
 
-# BAND TAPS ON EXTRACTED PARASITICS
+# BAND TREES ON EXTRACTED PARASITICS
 # The band trees come out faster routed than at global route, by 46 ps on
 # average against 27 ps for the tile pins, and unevenly: in run stc_core-06 the
 # band means were 506.5 (east) to 543.6 ps (north) against 562.1 ps for the
-# tiles' registers, which left hold misses into the tiles and the skew across
-# both levels near 100 ps. Each band tap gets the delay buffers, in front of
-# its input and beside it, that bring its mean nearest the tiles' registers.
-# A BUFx4 there adds about 26 ps (27 ps at the tree on placement parasitics).
+# tiles' registers, and within each band the leaf nets' mean arrivals spread
+# over 50 to 75 ps (east 476.7 to 525.4 ps). That left hold misses into the
+# tiles, the port registers 53.4 ps apart and the skew across both levels near
+# 100 ps. The leaves with the longest wires reached 79.8 ps of clock slew at SS
+# (67.9 ps at TT against 60).
 source flow/stc_core/clock_balance.tcl
 source flow/stc_core/tile_clock_pins.tcl
 set stc_core_insertion [stc_core_tile_insertion]
 set insertion [expr {([stc_core_tile_insertion max_clock_tree_path] + [stc_core_tile_insertion min_clock_tree_path]) / 2.0}]
 set pin_mean [stc_core_mean [lmap pin [stc_core_tile_clock_pins] {get_property $pin arrival_max_rise}]]
-set target [expr {$pin_mean + $insertion}]
+set eco_target [expr {$pin_mean + $insertion}]
 set dbu [$block getDbUnitsPerMicron]
-foreach band {west north south east} {
-  set mean [stc_core_mean [stc_core_sink_arrivals [get_nets clk_band_$band]]]
-  set missing [expr {int(round(($target - $mean) / 26.0))}]
-  utl::info FLW 983 [format "ECO: clk_band_%s mean %.1f ps against %.1f ps, %d delay buffers." \
-    $band $mean $target [expr {max(0, $missing)}]]
-  set tap [$block findInst htree_${band}_tap]
-  lassign [$tap getLocation] x y
-  for {set index 1} {$index <= $missing} {incr index} {
-    set input [get_full_name [get_nets -of_objects [get_pins htree_${band}_tap/A]]]
-    insert_buffer -net $input -load_pins [get_pins htree_${band}_tap/A] -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [list [expr {$x / double($dbu) - 2.0 * $index}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_${band}_delay_$index -net_name eco_${band}_delay
+
+# A BUFx4 in front of a clock buffer adds about 24 ps at SS (23.2 ps in the
+# delay chains of run stc_core-06, 26.1 ps in front of a BUFx12).
+set eco_step 24.0
+
+# Leaf nets: the nets that drive registers' clock pins, in the four band trees.
+proc eco_band_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[stc_core_is_dummy $cell]} continue
+    if {[stc_core_is_buffer $cell]} {
+      lappend leaves {*}[eco_band_leaves [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
+    } else {
+      set registers 1
+    }
+  }
+  if {$registers} {
+    lappend leaves [get_full_name $net]
+  }
+  return $leaves
+}
+
+proc eco_register_pins {net} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[stc_core_is_dummy $cell] || [stc_core_is_buffer $cell]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc eco_leaf_report {label} {
+  foreach band {west north south east} {
+    set means {}
+    set slew 0
+    foreach leaf [eco_band_leaves [get_nets clk_band_$band]] {
+      set pins [eco_register_pins $leaf]
+      lappend means [stc_core_mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+      set slew [tcl::mathfunc::max $slew {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+    }
+    set arrivals [stc_core_sink_arrivals [get_nets clk_band_$band]]
+    utl::info FLW 985 [format "ECO %s: clk_band_%s registers mean %.1f ps (%.1f to %.1f), %d leaf nets with means %.1f to %.1f ps, clock slew up to %.1f ps at SS." \
+      $label $band [stc_core_mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $slew]
   }
 }
+eco_leaf_report before
+
+# Leaf drivers whose registers see more than 55 ps of clock slew at SS become
+# BUFx16f: on run stc_core-06 that took the worst leaf from 79.8 to 62.7 ps at
+# SS, about 53 ps at TT.
+set upsized 0
+foreach band {west north south east} {
+  foreach leaf [eco_band_leaves [get_nets clk_band_$band]] {
+    set slew [tcl::mathfunc::max {*}[lmap pin [eco_register_pins $leaf] {get_property $pin slew_max_rise}]]
+    if {$slew <= 55.0} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction==output"]]
+    if {![string match "BUF*" [get_property $driver ref_name]]} continue
+    utl::info FLW 986 [format "ECO: %s drives %s at %.1f ps of clock slew; now BUFx16f." \
+      [get_full_name $driver] $leaf $slew]
+    replace_cell $driver BUFx16f_ASAP7_75t_L
+    incr upsized
+  }
+}
+
+# Each leaf net needs round((target - mean) / step) delay buffers. Every
+# branch of a band tree takes in front of its buffer the least that the leaves
+# below it need, less what the branches above it took already, from the band
+# tap down, so that each leaf's mean lands within half a buffer of the tiles'
+# registers with the fewest buffers.
+proc eco_demand {net} {
+  global eco_demand eco_target eco_step
+  set demand ""
+  set arrivals {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[stc_core_is_dummy $cell]} continue
+    if {[stc_core_is_buffer $cell]} {
+      set child [eco_demand [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
+      dict set eco_demand [get_full_name $cell] $child
+      if {$child ne "" && ($demand eq "" || $child < $demand)} {
+        set demand $child
+      }
+    } else {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals]} {
+    set own [expr {max(0, int(round(($eco_target - [stc_core_mean $arrivals]) / $eco_step)))}]
+    if {$demand eq "" || $own < $demand} {
+      set demand $own
+    }
+  }
+  return $demand
+}
+
+proc eco_delay {cell count} {
+  global eco_delays
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [get_full_name $cell]
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  set input [get_pins -of_objects $cell -filter "direction==input"]
+  for {set index 1} {$index <= $count} {incr index} {
+    insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins [list $input] \
+      -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu) - 2.0 * $index}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_delay_[incr eco_delays] -net_name eco_clock_delay
+  }
+}
+
+proc eco_apply {net taken} {
+  global eco_demand
+  set children {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[stc_core_is_buffer $cell] && [dict exists $eco_demand [get_full_name $cell]]} {
+      lappend children $cell
+    }
+  }
+  foreach cell $children {
+    set demand [dict get $eco_demand [get_full_name $cell]]
+    if {$demand eq ""} continue
+    eco_delay $cell [expr {$demand - $taken}]
+    eco_apply [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]] $demand
+  }
+}
+
+set eco_delays 0
+foreach band {west north south east} {
+  set eco_demand [dict create]
+  set tap [get_cells htree_${band}_tap]
+  set demand [eco_demand [get_nets clk_band_$band]]
+  utl::info FLW 983 [format "ECO: clk_band_%s tap takes %d delay buffers against a target of %.1f ps." \
+    $band $demand $eco_target]
+  eco_delay $tap $demand
+  eco_apply [get_nets clk_band_$band] $demand
+}
+utl::info FLW 987 "ECO: $upsized leaf drivers upsized, $eco_delays clock delay buffers inserted."
+eco_leaf_report after
 
 # REPAIR
 source flow/stc_core/hold_padding.tcl
@@ -191,30 +332,29 @@ write_db $target_dir/5_eco_placed.odb
 
 # ROUTE
 set_thread_count $::env(NUM_CORES)
-# A pin that loses its access points stops the router (DRT-1231). Its net
-# loses its wires too, and the router starts again, at most twice.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]} {
-    break
-  }
+# A pin that loses its access points stops the router (DRT-1231). In run
+# stc_core-06 it struck u_operand_skew.g_column[2].data_stage[442]/D, whose cell
+# and neighbours had not moved, in the router's third pass. The incremental
+# route is tried first; when it stops so, every signal net loses its wires,
+# keeps its global-route guides, and the whole top is routed again.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]} {
   set handle [open $::env(LOG_DIR)/6_eco.log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
   close $handle
-  if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
+  if {$message ne "DRT-1231" || ![llength $pins]} {
     error $message
   }
-  set pin [lindex $pins end]
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+  set rewired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
   }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  utl::warn FLW 984 "ECO: $pin has no access point; wires of [$net getName] taken up, routing again."
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  utl::warn FLW 984 "ECO: [lindex $pins end] has no access point; wires of all $rewired signal nets taken up, routing the whole top again."
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -119,9 +119,7 @@ stc_core-final: stc_core-route
 # ROUTED ECO
 # Slew and hold repair on the routed top's extracted parasitics, with only the
 # changed nets routed again (eco.tcl), then the final stage and GDS again, in
-# a flow variant of its own. A second round, on the first round's layout with
-# 10 ps of hold margin, stopped in detailed routing (run stc_core-04), so one
-# round reads the base run.
+# a flow variant of its own.
 # $(1) round's variant, $(2) the variant that it reads, $(3) hold margin (ps)
 define stc_core_eco
 	$(STC_CORE_STAGE) $(1) $(if $(filter base,$(2)),final,$(2)) \
@@ -139,7 +137,13 @@ define stc_core_eco
 	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_shift STC_CORE_MODE=shift'
 endef
 
-STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco
-.PHONY: stc_core-eco
-stc_core-eco: stc_core-final
+# Round 1 (variant eco) balances the band trees and repairs on the base run's
+# extracted parasitics. Its clock changes are timed on estimates until they are
+# routed, so round 2 (variant eco2) repairs again on round 1's extraction, where
+# the clock nets that remain unchanged keep their extracted parasitics.
+STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco2
+.PHONY: stc_core-eco1 stc_core-eco
+stc_core-eco1: stc_core-final
 	$(call stc_core_eco,eco,base,5)
+stc_core-eco: stc_core-eco1
+	$(call stc_core_eco,eco2,eco,5)
