@@ -78,8 +78,8 @@ PICTURE_GROUPS_stc_core := u_operand_skew.g_row* u_operand_skew.g_column* u_prun
 PICTURE_GROUPS_stc_tile := *select_multiply* *g_tree_row* *g_accumulator* *drain_lane* *a_out_data* *w_out_data* hold*
 # GROUPS=clock draws the top's clock: the H-tree and band chains with their
 # nets (white), the delay buffers, the band and aclk trees and the routed
-# ECO's delay buffers.
-PICTURE_GROUPS_clock := htree_* clk_*_delay* aclk_delay* clock_balance* eco_clock_delay* clkbuf* hold*
+# ECO's delay and split buffers.
+PICTURE_GROUPS_clock := htree_* clk_*_delay* aclk_delay* clock_balance* eco_clock_* clkbuf* hold*
 PICTURE_NETS_clock := htree_*_clk
 
 .PHONY: picture

@@ -150,20 +150,38 @@ proc eco_leaf_report {label} {
 }
 eco_leaf_report before
 
-# Leaf drivers whose registers see more than 55 ps of clock slew at SS become
-# BUFx16f: on run stc_core-06 that took the worst leaf from 79.8 to 62.7 ps at
-# SS, about 53 ps at TT.
-set upsized 0
+# Each leaf net whose registers see more than 55 ps of clock slew at SS is
+# split: its registers are halved along the longer side of their spread, and
+# each half gets a BUFx8 of its own at its centre, driven by the leaf's driver.
+# Upsizing the leaf driver to BUFx16f in the first attempt of run stc_core-07
+# left 60.9 ps at TT on u_prune.block_q[665]/CLK, since the slew there comes
+# from the leaf's wire (15.5 fF for 30 registers), not from its driver. The
+# split leaves are later by about one buffer, which the balance below takes in.
+set split 0
 foreach band {west north south east} {
   foreach leaf [eco_band_leaves [get_nets clk_band_$band]] {
-    set slew [tcl::mathfunc::max {*}[lmap pin [eco_register_pins $leaf] {get_property $pin slew_max_rise}]]
-    if {$slew <= 55.0} continue
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction==output"]]
-    if {![string match "BUF*" [get_property $driver ref_name]]} continue
-    utl::info FLW 986 [format "ECO: %s drives %s at %.1f ps of clock slew; now BUFx16f." \
-      [get_full_name $driver] $leaf $slew]
-    replace_cell $driver BUFx16f_ASAP7_75t_L
-    incr upsized
+    set pins [eco_register_pins $leaf]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+    if {$slew <= 55.0 || [llength $pins] < 4} continue
+    set points {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      lappend points [list $x $y $pin]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]) / $dbu}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]) / $dbu}]
+      insert_buffer -net $leaf -load_pins [lmap point $group {lindex $point 2}] -buffer_cell BUFx8_ASAP7_75t_L \
+        -location [list $cx $cy] -buffer_name eco_clock_split_[incr split] -net_name eco_clock_split
+    }
+    utl::info FLW 986 [format "ECO: %s (%d registers) at %.1f ps of clock slew split in two." \
+      $leaf [llength $pins] $slew]
   }
 }
 
@@ -240,7 +258,7 @@ foreach band {west north south east} {
   eco_delay $tap $demand
   eco_apply [get_nets clk_band_$band] $demand
 }
-utl::info FLW 987 "ECO: $upsized leaf drivers upsized, $eco_delays clock delay buffers inserted."
+utl::info FLW 987 "ECO: $split clock leaf buffers for split leaves, $eco_delays clock delay buffers inserted."
 eco_leaf_report after
 
 # REPAIR
