@@ -223,10 +223,12 @@ proc eco_delay {cell count} {
   set name [get_full_name $cell]
   lassign [[sta::sta_to_db_inst $cell] getLocation] x y
   set input [get_pins -of_objects $cell -filter "direction==input"]
+  # West of the cell, or east of it near the die's west edge.
+  set pitch [expr {$x / double($dbu) - 2.0 * $count < 1.0 ? 2.0 : -2.0}]
   for {set index 1} {$index <= $count} {incr index} {
     insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins [list $input] \
       -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [list [expr {$x / double($dbu) - 2.0 * $index}] [expr {$y / double($dbu)}]] \
+      -location [list [expr {$x / double($dbu) + $pitch * $index}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_clock_delay_[incr eco_delays] -net_name eco_clock_delay
   }
 }
