@@ -1,6 +1,7 @@
 # ROUTED ECO
-# Repairs the slew, setup and hold misses left on the routed top, on its extracted
-# parasitics, and routes only what changed. Reads the final database of the
+# Balances the band clock trees and repairs the slew, setup and hold misses left
+# on the routed top, on its extracted parasitics, and routes the top again from
+# its global-route guides. Reads the final database of the
 # base run and writes 5_route.odb and 5_route.sdc of the eco variant, from
 # which the flow's final stage and GDS run again.
 #
@@ -286,8 +287,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Each net on a new, resized or moved instance loses its wires, so that the
-# router joins its pins again.
+# What the ECO touched: new, resized or moved instances and their nets.
 set after [instance_state]
 set touched {}
 dict for {name state} $after {
@@ -304,78 +304,31 @@ foreach name $touched {
     }
   }
 }
-# The router fails on pins of untouched cells beside a new one whose access
-# the old wires now block (DRT-1231, act_data[361]/SE beside a hold buffer in
-# the first attempt, data_stage[442]/D of u_operand_skew in run stc_core-06).
-# The signal nets of every cell within 3 um across and two rows up or down of
-# a touched cell lose their wires too, and keep their guides.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [expr {[$box yMin] / 270}] $inst
-}
-set margin_x 3000
-set neighbours 0
-foreach name $touched {
-  set box [[$block findInst $name] getBBox]
-  set row [expr {[$box yMin] / 270}]
-  foreach index [list [expr {$row - 2}] [expr {$row - 1}] $row [expr {$row + 1}] [expr {$row + 2}]] {
-    if {![dict exists $rows $index]} continue
-    foreach other [dict get $rows $index] {
-      set near [$other getBBox]
-      if {[$near xMax] < [$box xMin] - $margin_x || [$near xMin] > [$box xMax] + $margin_x} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {![dict exists $nets [$net getName]]} {
-          dict set nets [$net getName] $net
-          incr neighbours
-        }
-      }
-    }
-  }
-}
-utl::info FLW 982 "ECO: $neighbours more nets of neighbouring cells rewired."
-
+# The whole top is routed again from the global-route guides: every signal net
+# loses its wires. The incremental route, with only the touched nets and their
+# neighbours' nets rewired, stopped with DRT-1231 (a pin without access point)
+# on pins of untouched cells in three of four attempts (run stc_core-06 twice,
+# run stc_core-07's second attempt, on u_result_stage.g_row[1].u_convert.
+# fine_shift[0]/D); the router then, called again in the same session with all
+# wires taken up, stalled at 1,226 violations. A route of the whole top from its
+# guides converged in run stc_core-06 in 2,399 s.
+utl::info FLW 980 "ECO: [llength $touched] instances new, resized or moved, on [dict size $nets] nets."
 set rewired 0
-dict for {name net} $nets {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rewired
   }
 }
-utl::info FLW 980 "ECO: [llength $touched] instances new, resized or moved; wires of $rewired nets taken up."
+utl::info FLW 984 "ECO: wires of all $rewired signal nets taken up; the whole top is routed again."
 global_route -end_incremental
 write_db $target_dir/5_eco_placed.odb
 
 # ROUTE
 set_thread_count $::env(NUM_CORES)
-# A pin that loses its access points stops the router (DRT-1231). In run
-# stc_core-06 it struck u_operand_skew.g_column[2].data_stage[442]/D, whose cell
-# and neighbours had not moved, in the router's third pass. The incremental
-# route is tried first; when it stops so, every signal net loses its wires,
-# keeps its global-route guides, and the whole top is routed again.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]} {
-  set handle [open $::env(LOG_DIR)/6_eco.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$message ne "DRT-1231" || ![llength $pins]} {
-    error $message
-  }
-  set rewired 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rewired
-    }
-  }
-  utl::warn FLW 984 "ECO: [lindex $pins end] has no access point; wires of all $rewired signal nets taken up, routing the whole top again."
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -137,13 +137,11 @@ define stc_core_eco
 	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_shift STC_CORE_MODE=shift'
 endef
 
-# Round 1 (variant eco) balances the band trees and repairs on the base run's
-# extracted parasitics. Its clock changes are timed on estimates until they are
-# routed, so round 2 (variant eco2) repairs again on round 1's extraction, where
-# the clock nets that remain unchanged keep their extracted parasitics.
-STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco2
-.PHONY: stc_core-eco1 stc_core-eco
-stc_core-eco1: stc_core-final
+# One round, on the base run's extracted parasitics. Its clock changes are
+# timed on placement estimates until they are routed. A second round, on the
+# first round's layout, stopped in detailed routing in run stc_core-04, before
+# the ECO could route the whole top again; it has not run since.
+STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco
+.PHONY: stc_core-eco
+stc_core-eco: stc_core-final
 	$(call stc_core_eco,eco,base,5)
-stc_core-eco: stc_core-eco1
-	$(call stc_core_eco,eco2,eco,5)
