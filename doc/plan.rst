@@ -246,7 +246,7 @@ The band trees are evened out branch by branch, and each tap is then delayed unt
      - 602.4 ps
      - 581.5 ps
 
-The balance holds to global route and not after extraction. Routed, the band trees are 46 ps faster on average and the tile pins 27 ps faster, so the bands end 18 to 56 ps before the tiles' registers (east band earliest, mean 506.5 ps, against 562.1 ps). The routed ECO therefore delays each tap again on the extracted parasitics. The south band's tree is the longest at the tree stage, so it sets the latency of everything else. More taps along the south and east bands would shorten every path that two registers do not share.
+The balance holds to global route and not after extraction. Routed, the band trees are 46 ps faster on average and the tile pins 27 ps faster, so the bands end 18 to 56 ps before the tiles' registers (east band earliest, mean 506.5 ps, against 562.1 ps), and within each band the leaf nets' means spread over 44 to 74 ps. The routed ECO therefore balances the band trees again on the extracted parasitics, leaf by leaf: each leaf net needs round((562.1 ps - its registers' mean) / 24 ps) BUFx4 delay buffers, and each branch takes in front of its buffer the least that the leaves below it need, from the tap down (run stc_core-07: 216 buffers, 1 at the east tap). Leaf nets over 55 ps of clock slew at SS are split in two halves with a BUFx8 each. The south band's tree is the longest at the tree stage, so it sets the latency of everything else. More taps along the south and east bands would shorten every path that two registers do not share.
 
 Sizes
 -----

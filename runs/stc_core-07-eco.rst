@@ -1,7 +1,7 @@
 stc_core-07: the routed ECO balances the band trees leaf by leaf
 =================================================================
 
-The routed ECO (``make stc_core-eco``) on the routed layout of run stc_core-06 (flow variant ``base``, unchanged), with 12 threads, in two attempts: the first with the ECO script of commit a2a142e, the second with that of commit bb8a154. Each attempt had a sign-off run, ``signoff run signoff/stc_core.toml -D layout=eco -j 12``. The tile is that of run stc_tile-04, read as its routed views. Figures are at SS unless marked.
+The routed ECO (``make stc_core-eco``) on the routed layout of run stc_core-06 (flow variant ``base``, unchanged), with 12 threads, in three attempts: the first with the ECO script of commit a2a142e, the second with that of commit bb8a154, the third with that of commit @@C3@@. The first and the third had a sign-off run, ``signoff run signoff/stc_core.toml -j 12`` (the layout of the flow variant ``eco``). The tile is that of run stc_tile-04, read as its routed views. Figures are at SS unless marked.
 
 @@PICTURE@@
 
@@ -11,7 +11,7 @@ Changes from run stc_core-06's ECO
 - The band trees are balanced leaf by leaf, not tap by tap. Each leaf net (a net that drives registers' clock pins) needs round((target - mean) / 24 ps) delay buffers, where the target is the tiles' registers (tile pin mean plus the tile's mean insertion delay, 562.1 ps) and the mean is that of its registers on the extracted parasitics. Every branch of a band tree takes in front of its buffer the least that the leaves below it need, less what the branches above it took, from the band tap down. A BUFx4 in front of a clock buffer adds about 24 ps.
 - Leaf nets whose registers see more than 55 ps of clock slew at SS: the first attempt upsized their driver to BUFx16f; the second splits them in two halves, each with a BUFx8 at its centre.
 - Routed nets keep their extracted parasitics; the nets that the ECO makes or changes are estimated from placement (``est::set_parasitics_src placement`` after ``read_spef``), where before they were timed with no wire (EST-0027). Clock wires are estimated as M6, the layer that the tree runs on, in place of the platform's 51 ohm/um: with that default, the changed clock nets read up to 124 ps late on a copy of run stc_core-06.
-- When the incremental detailed route stops with DRT-1231, every signal net loses its wires, keeps its global-route guides, and the whole top is routed again.
+- The second attempt routed incrementally and, when that stopped with DRT-1231, took up every signal net's wires and routed again in the same session. The third takes up every signal net's wires before it routes, and routes the whole top from its global-route guides.
 
 The first attempt
 -----------------
@@ -59,4 +59,23 @@ Port skew passes at every corner (28.9 ps at SS), and so does ``scan_out[144]``:
 - The clock slew: upsizing the driver of the south band's leaf 27 to BUFx16f took its worst register from 79.8 to about 63 ps at SS, but that leaf spans 67 um (x 78 to 145 um) with 15.5 fF of wire, so the slew comes from the wire.
 - The electrical slew pin ``act_q[969]/D`` lies at the end of a net that the repair's ``wire6602`` (BUFx12f) drives with 34.1 fF: its placement estimate was under the routed wire.
 
-@@SECOND@@
+The second attempt
+------------------
+
+Split leaves in place of upsized drivers, and delay buffers placed east of their cell near the die's west edge (the first try of this attempt stopped with RSZ-0086 on a negative location, for a split leaf's buffer at the edge).
+
+.. code-block:: text
+
+   [INFO FLW-0986] ECO: clknet_leaf_27_clk_band_south (30 registers) at 79.8 ps of clock slew split in two.
+   [INFO FLW-0987] ECO: 18 clock leaf buffers for split leaves, 216 clock delay buffers inserted.
+   [INFO FLW-0985] ECO after: clk_band_south registers mean 575.0 ps (549.4 to 596.8), 50 leaf nets with means 551.3 to 596.0 ps, clock slew up to 52.1 ps at SS.
+   [INFO RSZ-0032] Inserted 1085 hold buffers.
+   [INFO FLW-0980] ECO: 1407 instances new, resized or moved; wires of 24242 nets taken up.
+   [INFO DRT-0199]   Number of violations = 18356.   (then 1525)
+   [ERROR DRT-1231] Pin u_result_stage.g_row\[1\].u_convert.fine_shift\[0\]$_DFF_P_/D does not have access point
+   [WARNING FLW-0984] ECO: ... wires of all 41553 signal nets taken up, routing the whole top again.
+   [INFO DRT-0199]   Number of violations = 19331.   (then 4753, 3001, 1239, and 1226 in every pass from the 5th to the 19th)
+
+The incremental route stopped in its third pass on an untouched pin, as in run stc_core-06. Routed again in the same session with every wire taken up, the router stalled at 1,226 violations, its passes taking under a minute each, and the attempt was stopped. The whole-top route of run stc_core-06, from the same kind of guides in a fresh session, had converged, so the third attempt routes the whole top from the start. Its repair inserted twice the first attempt's hold buffers (1,085 against 544), with the same margin; the split leaves' buffers moved those leaves by about a buffer, and the repair read the changed clock nets on estimates.
+
+@@THIRD@@
