@@ -115,16 +115,16 @@ The static drop budget is 3% of the supply on each net, from the bumps down to t
      - 0.22%
    * - top
      - 2%
-     - 0.76%
-     - 1.39%
+     - 0.77%
+     - 1.40%
    * - both, as added by ``make check-ir-sum``
      - 3%
-     - 0.95%
-     - 1.61% (11.3 mV)
+     - 0.97%
+     - 1.63% (11.4 mV)
 
-The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.05% of the supply unused on VDD and 1.39% on VSS within its 3% (run stc_core-04).
+The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.03% of the supply unused on VDD and 1.37% on VSS within its 3% (run stc_core-07).
 
-Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 199.9 mW, of which the 16 tiles draw 153.7 mW (run stc_core-04). Glitch power is not included, since the activity comes from a simulation without cell delays.
+Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.6 mW, of which the 16 tiles draw 153.7 mW (run stc_core-07). Glitch power is not included, since the activity comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -157,15 +157,15 @@ The port budgets count from the mean clock arrival at the registers of the top, 
      - TT
      - FF
    * - ``clk`` registers
-     - 440.8 ps
-     - 331.6 ps
-     - 270.3 ps
+     - 531.7 ps
+     - 400.5 ps
+     - 324.8 ps
    * - ``aclk`` registers
-     - 514.6 ps
-     - 379.4 ps
-     - 298.5 ps
+     - 548.2 ps
+     - 403.9 ps
+     - 317.6 ps
 
-These are the sign-off figures of run stc_core-04. The tree was built to bring both clocks' registers together, and they stood 28 ps apart at global route, but on extracted parasitics the ``aclk`` registers come 74 ps after the ``clk`` registers at SS. This is an open item (see below).
+These are the sign-off figures of run stc_core-07, taken over the registers on port paths (2,068 of ``clk``, 103 of ``aclk``), which lie within 21.5 ps (``clk``) and 1.7 ps (``aclk``) of their means at SS. The ``aclk`` port registers come 16.5 ps after the ``clk`` ones at SS and 7.2 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 15.2 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
 
 Port budgets
 ------------
@@ -395,7 +395,7 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-The top is not signed off (run stc_core-04). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
+The top is not signed off (run stc_core-07). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
 
 .. list-table::
    :header-rows: 1
@@ -404,33 +404,29 @@ The top is not signed off (run stc_core-04). Its open items, each listed with it
      - Figure
      - Where
    * - setup at SS
-     - -57.0 ps on 220 of 26,814 endpoints
-     - the pruning unit's stage-3 sums, and tile (1,3)'s drain into the result stage's converter
-   * - ``op_ready`` output
-     - -25.4 ps at SS
-     - from the register ``u_sequencer.op_ready`` to its pin, 5 of 453 output endpoints
+     - -21.2 ps on 47 of 26,814 endpoints
+     - inside the pruning unit, between its stage-3 and stage-4 and 5 registers, which hang on different leaves of the south band's clock tree
    * - hold
-     - -4.2 ps at SS, -14.1 ps at FF (227 endpoints)
-     - the ECO rerouted the nets of the activation skew registers and of tile (0,2)'s activation inputs, and a second round did not finish routing
+     - -2.5 ps at SS, -7.3 ps at TT, -15.4 ps at FF (35 endpoints)
+     - inside the pruning unit, on the same leaves
    * - slew
-     - 9 pins over 320 ps at SS, worst 391 ps
-     - on the ``op_act`` input stretch
-   * - port skew of ``clk``
-     - 44.3 ps against 41.7 ps
-     - ``u_sequencer.prune_event`` is clocked early
+     - 1 pin at 320.8 ps against 320 ps at SS
+     - ``u_operand_skew.act_q[969]/D``, on the ``op_act`` input stretch
    * - flat timing
-     - setup -57.3 ps at SS, hold -20.7 ps at FF, tile to tile hold -6.5 ps at FF
-     - the same paths as above, seen through the tiles' netlists
+     - setup -21.2 ps at SS, hold -18.5 ps at FF
+     - the pruning unit, and an operand register into tile (0,0), which the tile's view does not show
    * - skew across both levels
-     - 184.1 ps at SS, 112.7 ps at FF against 100 ps, neighbouring tile clock pins 55.0 ps apart at FF against 15 ps
-     - tile (1,2)'s pin buffer hangs on a leaf buffer in the channel east of column 2
-   * - ``aclk`` balance
-     - ``aclk`` registers 74 ps after the ``clk`` registers at SS
-     - the balance made at the tree does not hold on extracted parasitics
+     - 158.7 ps at SS against 100 ps (99.7 ps at FF)
+     - the band registers stand about 30 ps before the tiles' registers, since the balance took the tile's insertion from its view
+   * - hold buffers
+     - 8.39% of the top's cell area against 8%
+     - 1,085 of 9,206 from the routed ECO
+
+The clock slew, port skew, ``aclk`` balance (15.2 ps), neighbouring tile clock pins (3.5 ps at FF) and tile-to-tile hold (+24.0 ps at FF) pass in run stc_core-07.
 
 Parts of the layout were not checked, each for the reason given:
 
-- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 353,557 in the top) are not judged.
+- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 353,724 in the top in run stc_core-07) are not judged.
 - ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell pins and extracted no device, and the run of the top traced the tiles to their pins without looking inside.
 - ASAP7 has no antenna rules, and antennas were not checked.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.

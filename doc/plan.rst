@@ -212,7 +212,7 @@ The 16 tile clock pins sit at the middle of each tile's west edge, on a grid of 
 - The H-tree to the tile pins. A trunk buffer in the channel between tile rows 1 and 2 drives the root, midway between the column pairs. The root drives two L0 buffers one pitch east and west in the same channel. Each L0 drives two L1 buffers one pitch north and south over the tiles on M7, and each L1 sits in a channel between two tile rows and drives the four tile pins of its 2 x 2 block, half a pitch away in each direction. Every pin thus sees the same wire and the same buffers. The buffers are placed and fixed by the flow (flow/stc_core/clock_htree.tcl), the nets get a rule of double width and spacing, and neither is touched by repair.
 - Four band taps, one in the middle of each band, each fed by its own chain of fixed buffers at most 100 um apart. Each register joins the tap of its band, and the tree builder builds a short tree below each tap. One tree for the whole ring of bands had left its registers 130 ps apart after balancing, because its branch points fell over the tiles.
 
-The band trees are evened out branch by branch, and each tap is then delayed until its registers meet the middle of the tiles' registers, the tile pin plus the mean of the tile's earliest and latest insertion delay (155.0 and 183.4 ps at SS in the tile's view). The ``aclk`` tree is delayed at its pin to the mean of the ``clk`` registers. The latency budget at SS in run stc_core-06, at the clock tree and global route on the flow's parasitics and routed on the extracted ones (flow timing):
+The band trees are evened out branch by branch, and each tap is then delayed until its registers meet the middle of the tiles' registers, the tile pin plus the mean of the tile's earliest and latest insertion delay (155.0 and 183.4 ps at SS in the tile's view). The ``aclk`` tree is delayed at its pin to the mean of the ``clk`` registers. The latency budget at SS in run stc_core-06, at the clock tree and global route on the flow's parasitics and routed on the extracted ones, and after the routed ECO of run stc_core-07 (flow timing):
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +221,19 @@ The band trees are evened out branch by branch, and each tap is then delayed unt
      - Clock tree
      - Global route
      - Routed
+     - After the ECO
    * - port to tile pin, H-tree as built
      - 310 ps
+     - -
      - -
      - -
    * - tile pins, with 4 trunk delay buffers
      - 415.8 to 418.0 ps
      - 418.1 to 421.6 ps
      - 388.8 to 395.9 ps
+     - 389.3 to 396.4 ps
    * - tile insertion, earliest to latest register (tile view)
+     - 155 to 183 ps
      - 155 to 183 ps
      - 155 to 183 ps
      - 155 to 183 ps
@@ -237,13 +241,16 @@ The band trees are evened out branch by branch, and each tap is then delayed unt
      - west 338, north 541, south 589, east 561 ps
      - -
      - -
+     - -
    * - ``clk`` band registers after the tap delays
      - 554.4 to 625.6 ps, mean 588.4 ps
      - 538.9 to 610.9 ps, mean 582.6 ps
      - 475.8 to 570.3 ps, mean 536.1 ps
+     - 544.9 to 592.7 ps, mean 566.3 ps
    * - ``aclk`` registers after 19 buffers at the pin
      - 593.7 ps
      - 602.4 ps
+     - 581.5 ps
      - 581.5 ps
 
 The balance holds to global route and not after extraction. Routed, the band trees are 46 ps faster on average and the tile pins 27 ps faster, so the bands end 18 to 56 ps before the tiles' registers (east band earliest, mean 506.5 ps, against 562.1 ps), and within each band the leaf nets' means spread over 44 to 74 ps. The routed ECO therefore balances the band trees again on the extracted parasitics, leaf by leaf: each leaf net needs round((562.1 ps - its registers' mean) / 24 ps) BUFx4 delay buffers, and each branch takes in front of its buffer the least that the leaves below it need, from the tap down (run stc_core-07: 216 buffers, 1 at the east tap). Leaf nets over 55 ps of clock slew at SS are split in two halves with a BUFx8 each. The south band's tree is the longest at the tree stage, so it sets the latency of everything else. More taps along the south and east bands would shorten every path that two registers do not share.

@@ -116,3 +116,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,887 of its own
      - a41c913
+   * - :doc:`stc_core-07-eco`
+     - stc_core
+     - routed ECO of run stc_core-06, final, GDS, sign-off
+     - -21.2
+     - -442
+     - -15.4 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,997 of its own
+     - 965e299
