@@ -58,6 +58,6 @@ The flow uses the installed OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 
 
 `make ci` is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement, `signoff run --early` on the placed tile and on the synthesized top, the floorplan and scan checks (each also on a spoiled input, where it must fail), the four-state reset simulation and the cell-share check. It takes about 15 to 20 minutes.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff run` on the tile and then on the top, and then the project's own checks on the routed layouts: routed utilization and floorplan, cell shares, scan shift through every chain of the top, flat timing with the skew across both levels, and the IR sum. It takes hours. `make handoff` collects the views for integration (doc/integration.rst), and `make check-views-lef` and `make check-views-timing` hold them against the routed layouts.
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on the tile and then on the top, and then the project's own checks on the routed layouts: routed utilization and floorplan, cell shares, scan shift through every chain of the top, flat timing with the skew across both levels, and the IR sum. It takes hours; the top's routed ECO alone, which routes the whole top again, took 52 minutes in run stc_core-07. It has not been run from a clean clone at this commit: the stages of run stc_core-07 ran one by one on a kept `build/`, as its record says. `make handoff` collects the views for integration (doc/integration.rst), and `make check-views-lef` and `make check-views-timing` hold them against the routed layouts.
 
 Other targets: `make stc_tile-final-views`, `make stc_core-place`, `make stc_core-final`. A stage runs again when the content of its inputs changes, so `build/` may be kept between checkouts.
