@@ -209,10 +209,10 @@ The top's ports by edge:
 
 The 16 tile clock pins sit at the middle of each tile's west edge, on a grid of the tile pitch (82.08 um, a whole number of sites and rows). A strong buffer beside the port feeds two trees:
 
-- The H-tree to the tile pins. A trunk buffer in the channel between tile rows 1 and 2 drives the root, midway between the column pairs. The root drives two L0 buffers one pitch east and west in the same channel. Each L0 drives two L1 buffers one pitch north and south over the tiles on M7, and each L1 sits in a channel between two tile rows and drives the four tile pins of its 2 x 2 block, half a pitch away in each direction. Every pin thus sees the same wire and the same buffers. The buffers are placed and fixed by the flow (flow/stc_core/clock_htree.tcl), the nets get a rule of double width and spacing, and neither is touched by repair.
-- Four band taps, one in the middle of each band, each fed by its own chain of fixed buffers at most 100 um apart. Each register joins the tap of its band, and the tree builder builds a short tree below each tap. One tree for the whole ring of bands had left its registers 130 ps apart after balancing, because its branch points fell over the tiles.
+- The H-tree to the tile pins. A trunk buffer in the channel between tile rows 1 and 2 drives the root, midway between the column pairs. The root drives two L0 buffers one pitch east and west in the same channel. Each L0 drives two L1 buffers one pitch north and south over the tiles on M7, and each L1 sits in a channel between two tile rows and drives the four final drivers of its 2 x 2 block, half a pitch away in each direction. Each final driver stands in the channel west of its tile, 3 um west of the tile's clock pin and level with it, and drives that pin alone. Every pin thus sees the same wire and the same buffers. Until run stc_core-08 each L1 drove its four pins directly, and the pins saw 108 to 119 ps of slew at SS (run stc_core-07), which put the tiles' registers 16 ps later than at 30 ps. The buffers are placed and fixed by the flow (flow/stc_core/clock_htree.tcl), the nets get a rule of double width and spacing, and neither is touched by repair.
+- Four band taps, one in the middle of each band, each fed by its own chain of fixed buffers at most 100 um apart. Each register joins the tap of its band, and the tree builder builds a short tree below each tap. The pruning path is the exception: the pruning unit's registers and the top's ``prune_`` registers all join the south tap. The unit lies along the south band from the west band's foot, and in run stc_core-07, 870 of its registers hung on the west tap and 1,182 on the south tap; its stage-3 to stage-4 paths then shared only the buffer beside the port, and the 5% derates on the rest of about 500 ps of latency made all of that run's setup and hold misses. One tree for the whole ring of bands had left its registers 130 ps apart after balancing, because its branch points fell over the tiles.
 
-The band trees are evened out branch by branch, and each tap is then delayed until its registers meet the middle of the tiles' registers, the tile pin plus the mean of the tile's earliest and latest insertion delay (155.0 and 183.4 ps at SS in the tile's view). The ``aclk`` tree is delayed at its pin to the mean of the ``clk`` registers. The latency budget at SS in run stc_core-06, at the clock tree and global route on the flow's parasitics and routed on the extracted ones, and after the routed ECO of run stc_core-07 (flow timing):
+The band trees are evened out branch by branch, and each tap is then delayed until its registers meet the mean of the tiles' registers: the tile pin plus the tile's mean register insertion delay at SS, read at the pins' slew from a table that the tile flow writes from the routed tile (flow/stc_tile/insertion.tcl: 177.6 ps at an ideal edge, 187.0 ps at 30 ps and 197.9 ps at 80 ps of pin slew, run stc_tile-04). Until run stc_core-08 the target took the mean of the earliest and latest clock-tree arcs of the tile's slow view (155.0 and 183.4 ps), 34 ps under the registers' arrivals that flat timing of both levels read in run stc_core-07. The ``aclk`` tree is delayed at its pin to the mean of the ``clk`` registers. The latency budget at SS in run stc_core-06, at the clock tree and global route on the flow's parasitics and routed on the extracted ones, and after the routed ECO of run stc_core-07 (flow timing):
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,54 @@ proc stc_core_tile_insertion {{type max_clock_tree_path}} {
   utl::error FLW 965 "No $type arc found in the tile's slow view."
 }
 
+# Mean insertion delay of the tile's registers at SS, at the tile clock pins'
+# mean slew, interpolated in the table that flow/stc_tile/insertion.tcl writes
+# from the routed tile beside the tile's slow view. The view's clock-tree arcs
+# are taken with an ideal edge at the pin: their mean (169.2 ps in run
+# stc_tile-04) lay 34 ps under the registers' arrivals after the pins in flat
+# timing of both levels (run stc_core-07), so the band registers, balanced to
+# it, came 30 ps before the tiles' registers.
+proc stc_core_tile_register_insertion {} {
+  set table ""
+  foreach library $::env(SLOW_LIB_FILES) {
+    if {[file tail $library] eq "stc_tile_slow.lib"} {
+      set table [file join [file dirname $library] stc_tile_insertion.txt]
+    }
+  }
+  if {$table eq "" || ![file isfile $table]} {
+    utl::error FLW 967 "No table of the tile's clock insertion beside its slow view."
+  }
+  set rows {}
+  set handle [open $table]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^([0-9.]+) ([0-9]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $line -> slew count mean]} {
+      close $handle
+      utl::error FLW 968 "Unparsed line in $table: $line"
+    }
+    lappend rows [list $slew $mean]
+  }
+  close $handle
+  if {[llength $rows] < 2} {
+    utl::error FLW 969 "Fewer than two rows in $table."
+  }
+  set slews [lmap pin [stc_core_tile_clock_pins] {get_property $pin slew_max}]
+  set slew [stc_core_mean $slews]
+  set rows [lsort -real -index 0 $rows]
+  # Linear between the rows around the slew, extended from the last two rows
+  # beyond the table.
+  set index 0
+  while {$index < [llength $rows] - 2 && [lindex $rows [expr {$index + 1}] 0] < $slew} {
+    incr index
+  }
+  lassign [lindex $rows $index] x0 y0
+  lassign [lindex $rows [expr {$index + 1}]] x1 y1
+  set insertion [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+  utl::info FLW 970 [format "Tile clock pins at %.1f ps of slew (SS mean): the tile's registers %.1f ps after the pin." \
+    $slew $insertion]
+  return $insertion
+}
+
 # A buffer that drives a net; dummy loads of the tree drive nothing.
 proc stc_core_is_dummy {cell} {
   return [expr {[regexp {^BUF} [get_property $cell ref_name]] && ![stc_core_is_buffer $cell]}]

@@ -10,9 +10,11 @@
 #   L0 (2): same channel, midway between the columns of its pair; one pitch
 #           north and south, over the tiles on M7, to its L1 nodes
 #   L1 (4): in the channels between rows 0 and 1 and rows 2 and 3; each drives
-#           the four tile pins of its 2 x 2 block, half a pitch east and west
-#           along the channel and half a pitch north and south in the channels
-#           west of the tiles
+#           the four final drivers of its 2 x 2 block, half a pitch east and
+#           west along the channel and half a pitch north and south in the
+#           channels west of the tiles
+#   final (16): in the channel west of each tile, 3 um west of its clock pin
+#           and level with it, each driving that pin alone
 #
 # The pitch is a whole number of sites and rows, so every node snaps to the
 # same offset from its grid point. The buffers are placed FIRM and the nets
@@ -216,6 +218,11 @@ proc stc_htree::build {} {
     lassign [pin_center $iterm] x y
     dict set pins [lsearch $xs $x],[lsearch $ys $y] $iterm
   }
+  # Each tile pin has a final driver of its own in the channel west of it, the
+  # same distance from the pin for all 16. With the four pins of a 2 x 2 block
+  # on one L1 net instead, the pins saw 108 to 119 ps of slew at SS (run
+  # stc_core-07), which put the tiles' registers 16 ps later than at 30 ps.
+  set final_offset 3.0
   set nets [list $trunk $root]
   foreach j {0 1} {
     set l0 [buffer htree_l0_$j $root [lindex $x_l1 $j] $y_l0]
@@ -226,8 +233,11 @@ proc stc_htree::build {} {
       foreach column [list [expr {2 * $j}] [expr {2 * $j + 1}]] {
         foreach row [list [expr {2 * $k}] [expr {2 * $k + 1}]] {
           set iterm [dict get $pins $column,$row]
+          lassign [pin_center $iterm] x y
+          set final [buffer htree_final_${column}_$row $l1 [expr {$x - [um $final_offset]}] $y]
+          lappend nets $final
           $iterm disconnect
-          $iterm connect $l1
+          $iterm connect $final
         }
       }
     }
@@ -278,7 +288,16 @@ proc stc_htree::build {} {
     dict set taps $band $tap
   }
 
-  # Each register joins the tap of the band that it lies in, or nearest to.
+  # Each register joins the tap of the band that it lies in, or nearest to,
+  # except the pruning path's. The pruning unit lies along the south band from
+  # the west band's foot to the east band, with its input registers in the
+  # west band: in run stc_core-07, 870 of its registers hung on the west tap,
+  # 1,182 on the south tap and 43 on the others. Its stage-3 to stage-4 paths
+  # then shared only htree_input between launch and capture, and the 5%
+  # derates on the rest of 480 to 590 ps of latency made all of its setup
+  # (-21.2 ps) and hold misses (-15.4 ps at FF). Every register of the unit and
+  # the top's prune_ registers around it join the south tap.
+  set shared_taps {{^u_prune\.|^prune_} south}
   set counts [dict create west 0 north 0 south 0 east 0]
   foreach iterm $registers {
     set inst [$iterm getInst]
@@ -291,6 +310,11 @@ proc stc_htree::build {} {
     set distances [list [expr {$x - $array_x0}] west [expr {$array_x1 - $x}] east \
       [expr {$y - $array_y0}] south [expr {$array_y1 - $y}] north]
     set band [lindex [lsort -stride 2 -integer -index 0 $distances] 1]
+    foreach {pattern tap} $shared_taps {
+      if {[regexp $pattern [$inst getName]]} {
+        set band $tap
+      }
+    }
     $iterm disconnect
     $iterm connect [dict get $taps $band]
     dict incr counts $band

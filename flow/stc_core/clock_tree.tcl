@@ -18,10 +18,10 @@ utl::info FLW 964 [format "H-tree: tile clock pins from %.1f to %.1f ps." \
 
 # BAND REGISTERS
 # Each band tree's branches are evened out first, then its tap is delayed
-# until the mean arrival of its registers at SS meets the middle of the tiles'
-# registers: the tile pin plus the mean of the tile's earliest and latest
-# insertion delay.
-set insertion [expr {([stc_core_tile_insertion max_clock_tree_path] + [stc_core_tile_insertion min_clock_tree_path]) / 2.0}]
+# until the mean arrival of its registers at SS meets the mean of the tiles'
+# registers: the tile pin plus the tile's mean register insertion delay at the
+# pins' slew.
+set insertion [stc_core_tile_register_insertion]
 set target [expr {$pin_mean + $insertion}]
 
 # Delay buffers in front of the loads of a clock net, at (x, y) um, until the

@@ -96,7 +96,7 @@ foreach pin [all_registers -clock_pins] {
 source flow/stc_core/clock_balance.tcl
 source flow/stc_core/tile_clock_pins.tcl
 set stc_core_insertion [stc_core_tile_insertion]
-set insertion [expr {([stc_core_tile_insertion max_clock_tree_path] + [stc_core_tile_insertion min_clock_tree_path]) / 2.0}]
+set insertion [stc_core_tile_register_insertion]
 set pin_mean [stc_core_mean [lmap pin [stc_core_tile_clock_pins] {get_property $pin arrival_max_rise}]]
 set eco_target [expr {$pin_mean + $insertion}]
 set dbu [$block getDbUnitsPerMicron]

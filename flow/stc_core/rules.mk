@@ -83,12 +83,15 @@ stc_core-place: stc_core-floorplan
 STC_CORE_CTS_HOOKS := constraints/stc_core/scan_enable.sdc $(addprefix flow/stc_core/,pre_cts.tcl clock_htree.tcl clock_tree.tcl clock_balance.tcl tile_clock_pins.tcl \
   clock_arrival.tcl reports.tcl hold_padding.tcl)
 STC_CORE_REPORT_HOOKS := $(addprefix flow/stc_core/,clock_arrival.tcl reports.tcl)
+# The tile's clock insertion delay, which flow/stc_tile/insertion.tcl writes
+# beside its views; clock_balance.tcl reads it there.
+STC_CORE_TILE_INSERTION := $(STC_CORE_TILE_VIEWS)/stc_tile_insertion.txt
 
 .PHONY: stc_core-cts stc_core-grt stc_core-route stc_core-final
 
-stc_core-cts: stc_core-place
+stc_core-cts: stc_core-place stc_tile-insertion
 	$(STC_CORE_STAGE) cts place \
-	  "$(STC_CORE_COMMON) $(STC_CORE_CTS_HOOKS)" \
+	  "$(STC_CORE_COMMON) $(STC_CORE_CTS_HOOKS) $(STC_CORE_TILE_INSERTION)" \
 	  "$(STC_CORE_RESULTS)/4_cts.odb $(STC_CORE_RESULTS)/4_cts.sdc" \
 	  $(STC_CORE_ORFS) do-cts
 
@@ -123,7 +126,7 @@ stc_core-final: stc_core-route
 # $(1) round's variant, $(2) the variant that it reads, $(3) hold margin (ps)
 define stc_core_eco
 	$(STC_CORE_STAGE) $(1) $(if $(filter base,$(2)),final,$(2)) \
-	  "$(STC_CORE_COMMON) $(STC_CORE_TILE_GDS) flow/stc_core/eco.tcl flow/stc_core/hold_padding.tcl flow/stc_core/clock_balance.tcl flow/stc_core/tile_clock_pins.tcl \
+	  "$(STC_CORE_COMMON) $(STC_CORE_TILE_GDS) $(STC_CORE_TILE_INSERTION) flow/stc_core/eco.tcl flow/stc_core/hold_padding.tcl flow/stc_core/clock_balance.tcl flow/stc_core/tile_clock_pins.tcl \
 	   flow/stc_core/final_report.tcl flow/stc_core/final_timing.tcl $(STC_CORE_REPORT_HOOKS)" \
 	  "$(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.odb $(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.gds \
 	   $(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.spef \

@@ -99,6 +99,16 @@ stc_tile-final: stc_tile-route
 stc_tile-final-views: stc_tile-final
 	$(call stc_tile_views,final_views,final,$(STC_TILE_FINAL_VIEWS))
 
+# The routed tile's clock insertion delay at SS against the slew at its clock
+# pin, beside the views, for the top's clock balance.
+.PHONY: stc_tile-insertion
+stc_tile-insertion: stc_tile-final-views
+	@$(STC_TILE_STAGE) insertion final \
+	  "$(STC_TILE_COMMON) flow/stc_tile/insertion.tcl" \
+	  "$(STC_TILE_FINAL_VIEWS)/stc_tile_insertion.txt" \
+	  $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/insertion.tcl RUN_LOG_NAME_STEM=6_insertion \
+	    STC_TILE_INSERTION=$(STC_TILE_FINAL_VIEWS)
+
 # Each placement check must stop on a database with its fault planted, and
 # the clean database must pass them all.
 .PHONY: stc_tile-check-test
