@@ -115,16 +115,16 @@ The static drop budget is 3% of the supply on each net, from the bumps down to t
      - 0.22%
    * - top
      - 2%
-     - 0.77%
-     - 1.40%
+     - 0.78%
+     - 1.50%
    * - both, as added by ``make check-ir-sum``
      - 3%
-     - 0.97%
-     - 1.63% (11.4 mV)
+     - 0.98%
+     - 1.72% (12.1 mV)
 
-The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.03% of the supply unused on VDD and 1.37% on VSS within its 3% (run stc_core-07).
+The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.02% of the supply unused on VDD and 1.28% on VSS within its 3% (run stc_core-08).
 
-Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.6 mW, of which the 16 tiles draw 153.7 mW (run stc_core-07). Glitch power is not included, since the activity comes from a simulation without cell delays.
+Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.9 mW, of which the 16 tiles draw 153.7 mW (run stc_core-08). Glitch power is not included, since the activity comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -157,15 +157,15 @@ The port budgets count from the mean clock arrival at the registers of the top, 
      - TT
      - FF
    * - ``clk`` registers
-     - 531.7 ps
-     - 400.5 ps
-     - 324.8 ps
+     - 557.3 ps
+     - 419.8 ps
+     - 340.6 ps
    * - ``aclk`` registers
-     - 548.2 ps
-     - 403.9 ps
-     - 317.6 ps
+     - 573.1 ps
+     - 422.4 ps
+     - 332.2 ps
 
-These are the sign-off figures of run stc_core-07, taken over the registers on port paths (2,068 of ``clk``, 103 of ``aclk``), which lie within 21.5 ps (``clk``) and 1.7 ps (``aclk``) of their means at SS. The ``aclk`` port registers come 16.5 ps after the ``clk`` ones at SS and 7.2 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 15.2 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
+These are the sign-off figures of run stc_core-08, taken over the registers on port paths (2,068 of ``clk``, 103 of ``aclk``), which lie within 29.6 ps (``clk``) and 1.8 ps (``aclk``) of their means at SS, and within 31.0 ps and 1.5 ps at FF. The ``aclk`` port registers come 15.8 ps after the ``clk`` ones at SS and 8.4 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 14.5 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
 
 Port budgets
 ------------
@@ -395,7 +395,7 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-The top is not signed off (run stc_core-07). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
+The top is not signed off (run stc_core-08). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
 
 .. list-table::
    :header-rows: 1
@@ -404,29 +404,29 @@ The top is not signed off (run stc_core-07). Its open items, each listed with it
      - Figure
      - Where
    * - setup at SS
-     - -21.2 ps on 47 of 26,814 endpoints
-     - inside the pruning unit, between its stage-3 and stage-4 and 5 registers, which hang on different leaves of the south band's clock tree
-   * - hold
-     - -2.5 ps at SS, -7.3 ps at TT, -15.4 ps at FF (35 endpoints)
-     - inside the pruning unit, on the same leaves
+     - -76.4 ps on 42 of 26,814 endpoints
+     - from the operand input ports into the earliest registers of the west band, through their hold buffers, and inside the pruning unit (to -17.2 ps)
+   * - hold at FF
+     - -7.4 ps on 18 endpoints (SS and TT pass)
+     - from the west band's operand registers into the ``w_in_data`` inputs of the column-0 tiles
    * - slew
-     - 1 pin at 320.8 ps against 320 ps at SS
-     - ``u_operand_skew.act_q[969]/D``, on the ``op_act`` input stretch
+     - 1 pin at 321.2 ps against 320 ps at SS
+     - ``u_operand_skew.act_q[527]/D``, on the ``op_act`` input stretch
    * - flat timing
-     - setup -21.2 ps at SS, hold -18.5 ps at FF
-     - the pruning unit, and an operand register into tile (0,0), which the tile's view does not show
+     - setup -73.5 ps at SS, hold -13.5 ps at FF
+     - the operand inputs, and an operand register into tile (3,0), which the tile's view shows at -7.4 ps
    * - skew across both levels
-     - 158.7 ps at SS against 100 ps (99.7 ps at FF)
-     - the band registers stand about 30 ps before the tiles' registers, since the balance took the tile's insertion from its view
+     - 159.6 ps at SS against 100 ps (98.0 ps at FF)
+     - the project's check takes report_clock_skew's hold figure, which subtracts the reconvergence credit that the hold check itself adds (that pair's skew is -40.0 ps), and counts a clock gate's enable check as a register; the band and tile registers meet in the mean (593.4 and 591.2 ps)
    * - hold buffers
-     - 8.39% of the top's cell area against 8%
-     - 1,085 of 9,206 from the routed ECO
+     - 8.40% of the top's cell area against 8%
+     - 5,535 of 9,206 on the operand and prune inputs
 
-The clock slew, port skew, ``aclk`` balance (15.2 ps), neighbouring tile clock pins (3.5 ps at FF) and tile-to-tile hold (+24.0 ps at FF) pass in run stc_core-07.
+The clock slew, port skew, ``aclk`` balance (14.5 ps), neighbouring tile clock pins (2.3 ps at FF) and tile-to-tile hold (+24.6 ps at FF) pass in run stc_core-08.
 
 Parts of the layout were not checked, each for the reason given:
 
-- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 353,724 in the top in run stc_core-07) are not judged.
+- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 357,815 in the top in run stc_core-08) are not judged.
 - ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell pins and extracted no device, and the run of the top traced the tiles to their pins without looking inside.
 - ASAP7 has no antenna rules, and antennas were not checked.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.

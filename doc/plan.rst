@@ -212,7 +212,7 @@ The 16 tile clock pins sit at the middle of each tile's west edge, on a grid of 
 - The H-tree to the tile pins. A trunk buffer in the channel between tile rows 1 and 2 drives the root, midway between the column pairs. The root drives two L0 buffers one pitch east and west in the same channel. Each L0 drives two L1 buffers one pitch north and south over the tiles on M7, and each L1 sits in a channel between two tile rows and drives the four final drivers of its 2 x 2 block, half a pitch away in each direction. Each final driver stands in the channel west of its tile, 3 um west of the tile's clock pin and level with it, and drives that pin alone. Every pin thus sees the same wire and the same buffers. Until run stc_core-08 each L1 drove its four pins directly, and the pins saw 108 to 119 ps of slew at SS (run stc_core-07), which put the tiles' registers 16 ps later than at 30 ps. The buffers are placed and fixed by the flow (flow/stc_core/clock_htree.tcl), the nets get a rule of double width and spacing, and neither is touched by repair.
 - Four band taps, one in the middle of each band, each fed by its own chain of fixed buffers at most 100 um apart. Each register joins the tap of its band, and the tree builder builds a short tree below each tap. The pruning path is the exception: the pruning unit's registers and the top's ``prune_`` registers all join the south tap. The unit lies along the south band from the west band's foot, and in run stc_core-07, 870 of its registers hung on the west tap and 1,182 on the south tap; its stage-3 to stage-4 paths then shared only the buffer beside the port, and the 5% derates on the rest of about 500 ps of latency made all of that run's setup and hold misses. One tree for the whole ring of bands had left its registers 130 ps apart after balancing, because its branch points fell over the tiles.
 
-The band trees are evened out branch by branch, and each tap is then delayed until its registers meet the mean of the tiles' registers: the tile pin plus the tile's mean register insertion delay at SS, read at the pins' slew from a table that the tile flow writes from the routed tile (flow/stc_tile/insertion.tcl: 177.6 ps at an ideal edge, 187.0 ps at 30 ps and 197.9 ps at 80 ps of pin slew, run stc_tile-04). Until run stc_core-08 the target took the mean of the earliest and latest clock-tree arcs of the tile's slow view (155.0 and 183.4 ps), 34 ps under the registers' arrivals that flat timing of both levels read in run stc_core-07. The ``aclk`` tree is delayed at its pin to the mean of the ``clk`` registers. The latency budget at SS in run stc_core-06, at the clock tree and global route on the flow's parasitics and routed on the extracted ones, and after the routed ECO of run stc_core-07 (flow timing):
+The band trees are evened out branch by branch, and each tap is then delayed until its registers meet the mean of the tiles' registers: the tile pin plus the tile's mean register insertion delay at SS, read at the pins' slew from a table that the tile flow writes from the routed tile (flow/stc_tile/insertion.tcl: 177.6 ps at an ideal edge, 187.0 ps at 30 ps and 197.9 ps at 80 ps of pin slew, run stc_tile-04). Until run stc_core-08 the target took the mean of the earliest and latest clock-tree arcs of the tile's slow view (155.0 and 183.4 ps), 34 ps under the registers' arrivals that flat timing of both levels read in run stc_core-07. The ``aclk`` tree is delayed at its pin to the mean of the ``clk`` registers. The latency budget at SS in run stc_core-08, at the clock tree and global route on the flow's parasitics, routed on the extracted ones, and after its routed ECO (flow timing):
 
 .. list-table::
    :header-rows: 1
@@ -222,38 +222,38 @@ The band trees are evened out branch by branch, and each tap is then delayed unt
      - Global route
      - Routed
      - After the ECO
-   * - port to tile pin, H-tree as built
-     - 310 ps
+   * - port to tile pin, H-tree as built with its final drivers
+     - 318.2 to 321.2 ps
      - -
      - -
      - -
    * - tile pins, with 4 trunk delay buffers
-     - 415.8 to 418.0 ps
-     - 418.1 to 421.6 ps
-     - 388.8 to 395.9 ps
-     - 389.3 to 396.4 ps
-   * - tile insertion, earliest to latest register (tile view)
-     - 155 to 183 ps
-     - 155 to 183 ps
-     - 155 to 183 ps
-     - 155 to 183 ps
-   * - band registers as built below their taps (means)
-     - west 338, north 541, south 589, east 561 ps
+     - 425.4 to 428.4 ps
+     - 434.7 to 436.7 ps
+     - 406.6 to 411.2 ps
+     - 406.6 to 411.0 ps
+   * - tile insertion, mean register at the pins' slew (tile's table)
+     - 183.6 ps at 19.1 ps
+     - -
+     - -
+     - 183.3 ps at 18.2 ps
+   * - band registers below their taps before the tap delays (means)
+     - west 329, north 536, south 614, east 552 ps
      - -
      - -
      - -
    * - ``clk`` band registers after the tap delays
-     - 554.4 to 625.6 ps, mean 588.4 ps
-     - 538.9 to 610.9 ps, mean 582.6 ps
-     - 475.8 to 570.3 ps, mean 536.1 ps
-     - 544.9 to 592.7 ps, mean 566.3 ps
-   * - ``aclk`` registers after 19 buffers at the pin
-     - 593.7 ps
-     - 602.4 ps
-     - 581.5 ps
-     - 581.5 ps
+     - 567.4 to 653.8 ps, mean 610.5 ps
+     - 558.6 to 660.6 ps, mean 607.9 ps
+     - 491.4 to 612.0 ps, mean 559.7 ps
+     - 565.9 to 624.5 ps, mean 593.4 ps
+   * - ``aclk`` registers after 20 buffers at the pin
+     - 621.0 ps
+     - 630.4 ps
+     - 608.4 ps
+     - 607.9 ps
 
-The balance holds to global route and not after extraction. Routed, the band trees are 46 ps faster on average and the tile pins 27 ps faster, so the bands end 18 to 56 ps before the tiles' registers (east band earliest, mean 506.5 ps, against 562.1 ps), and within each band the leaf nets' means spread over 44 to 74 ps. The routed ECO therefore balances the band trees again on the extracted parasitics, leaf by leaf: each leaf net needs round((562.1 ps - its registers' mean) / 24 ps) BUFx4 delay buffers, and each branch takes in front of its buffer the least that the leaves below it need, from the tap down (run stc_core-07: 216 buffers, 1 at the east tap). Leaf nets over 55 ps of clock slew at SS are split in two halves with a BUFx8 each. The south band's tree is the longest at the tree stage, so it sets the latency of everything else. More taps along the south and east bands would shorten every path that two registers do not share.
+The balance holds to global route and not after extraction. Routed, the band trees come out faster than the tile pins, so the bands end before the tiles' registers (run stc_core-08: mean 559.7 ps, the east band earliest with a mean of 527.6 ps, against 592.2 ps), and within each band the leaf nets' means spread over 46 to 86 ps. The routed ECO therefore balances the band trees again on the extracted parasitics, leaf by leaf: each leaf net needs round((target - its registers' mean) / 24 ps) BUFx4 delay buffers, and each branch takes in front of its buffer the least that the leaves below it need, from the tap down (run stc_core-08: 182 buffers, 2 at the east tap). Leaf nets over 55 ps of clock slew at SS are split in two halves with a BUFx8 each (9 leaves). Flat timing of both levels after that ECO puts the band registers' mean at 593.4 ps and the tiles' at 591.2 ps. The leaf balance can delay an early leaf but not speed up a late one, so the south tree, which reaches the whole pruning unit, keeps its leaves 581 to 650 ps apart. The south band's tree is the longest at the tree stage, so it sets the latency of everything else. More taps along the south and east bands would shorten every path that two registers do not share.
 
 Sizes
 -----

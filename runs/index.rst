@@ -126,3 +126,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,997 of its own
      - 965e299
+   * - :doc:`stc_core-08-clock`
+     - stc_core
+     - clock tree to routed ECO, final, GDS, sign-off
+     - -76.4
+     - -786
+     - -7.4 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,987 of its own
+     - cd81426
