@@ -143,6 +143,8 @@ and ``make check-flat-timing-fast``, in a run of its own:
    FIGURE level_skew_ns_fast 0.0980, CHECK PASS
    FIGURE neighbour_skew_ns_fast 0.0023, CHECK PASS
 
+``make check-views-timing`` (the tile's Liberty views against flat timing at every tile pin) on this run: 69.5 ps at SS (``a_in_data[94]`` of tile (0,3)) and 38.0 ps at FF (``w_out_data[108]`` of tile (3,1)) against 5 ps, CHECK FAIL at both corners (72.8 and 38.7 ps on run stc_core-04); the views are unchanged since run stc_tile-04.
+
 The band and tile registers now meet in the mean (593.4 and 591.2 ps; 566.3 and 596.3 ps in run stc_core-07), and the tile-to-top setup rose from +5.3 to +25.1 ps. The skew across both levels did not fall, and its worst pair shows why the figure is not the registers' spread:
 
 .. code-block:: text
