@@ -325,7 +325,7 @@ Two checks compare the hand-off views with the layouts. Each also runs once on a
 
 The timing check allows 5 ps between the two, because the routed ECO repairs hold against the Liberty views with 5 ps of margin. A view that errs by more can hide a hold miss from the sign-off of the top.
 
-On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. The Liberty views do not agree with flat timing to 5 ps. The largest differences are below (Liberty view minus flat, a positive figure being optimistic).
+On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. The Liberty views do not agree with flat timing to 5 ps. The largest differences are below (Liberty view minus flat, a positive figure being optimistic). On run stc_core-08, with the same tile views and the tile pins on final drivers of their own, the check gives 69.5 ps at SS (``a_in_data[94]`` of tile (0,3)) and 38.0 ps at FF (``w_out_data[108]`` of tile (3,1)); the tables in this section are those of run stc_core-04.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ A study on copies of run stc_core-04's files separated the causes, removing one 
 - The setup and hold arcs are single values taken at 0 ps input slew. At ``a_in_data[203]`` this accounts for +69.6 ps of setup and -55.8 ps of hold at SS.
 - ``write_timing_model`` ignores ``set_timing_derate``, so the check arcs lose the 5% derate on the tile's internal clock and data delay, about 10 ps at SS and 6 ps at FF, optimistic.
 - Each output has one clock-to-output arc, from the late arrival, which the top also uses for hold. Behind the 64-load buffer net of ``w_out_data[108]`` the early arrival is 54 ps sooner at SS, and this is most of the hidden tile-to-tile hold miss.
-- The view session clocks the tile with an ideal edge, while the H-tree delivers about 31 ps of slew at SS and 16 ps at FF (about 4 ps of arc at FF).
+- The view session clocks the tile with an ideal edge, while the H-tree delivered about 31 ps of slew at SS and 16 ps at FF in run stc_core-04 (about 4 ps of arc at FF), and 18.2 ps at SS through the final drivers of run stc_core-08.
 - In the flat reference, OpenSTA's slack at a pin inside a path includes more reconvergence credit than the path's own slack (up to 38 ps at ``d_in_data[39]``), so the check compares unlike figures there.
 
 With check tables over input slew, an early view read with ``read_liberty -min``, the clock pin slew set and the credit left out on both sides, the largest difference fell to 30.7 ps at SS and 13.7 ps at FF in that study. What remained lay on tile-to-tile pins whose output net inside the tile carries more than 2 fF of wire, where the flat session appears to lose part of the tile's own wire when it joins the two SPEF files. The views of the hand-off are still the old ones.
