@@ -46,7 +46,7 @@ Clock tree and global route
 
 The H-tree as built reaches the pins at 318.2 to 321.2 ps, against 310 ps without the final drivers, and the pins' slew fell to 19.1 ps, so the tiles' registers come 183.6 ps after their pins. The south tree, which now also reaches the pruning unit's registers in the west band's foot and in the middle of the die, is the latest band (sinks to 629.8 ps), so the latency target rose from 586.6 ps (run stc_core-06) to 610.9 ps; 14 ps of that is the tile's real insertion delay.
 
-Global route moved the setup miss from ``op_ready`` (-26.5 ps at the tree) to the operand input ports: ``op_act[106]`` to ``act_q[106]`` at -60.4 ps, through eight BUFx2 hold buffers, six of them placed at global route, with wires of 9 to 20 fF between them and slews up to 124 ps. Global route's hold repair spent most of its 1,781 s on scan shift paths into the pruning unit (``first_carry_s4[39]/SI`` at -8.3 ps for some 800 iterations). The detailed route was started at -60.4 ps, since the routed ECO repairs setup after it.
+Global route moved the setup miss from ``op_ready`` (-26.5 ps at the tree) to the operand input ports: ``op_act[106]`` to ``act_q[106]`` at -60.4 ps, through eight BUFx2 hold buffers, five of them placed at the clock tree and three at global route (read on the clock-tree database), with wires of 9 to 20 fF between them and slews up to 124 ps. Global route's hold repair spent most of its 1,781 s on scan shift paths into the pruning unit (``first_carry_s4[39]/SI`` at -8.3 ps for some 800 iterations). The detailed route was started at -60.4 ps, since the routed ECO repairs setup after it.
 
 Detailed route and final: 19,259 violations, then 4,395, 2,888, 215, 90, 8, 4, 4, 0 (2,592 s).
 
@@ -103,7 +103,7 @@ Hold passes at SS (+2.3 ps) and TT (+4.3 ps). Clock slew 49.7 ps at TT, port ske
 
 The setup misses are of two kinds:
 
-- Operand inputs (the 15 worst of the flow's 20): the port budget of 330 ps counts from the ``clk`` registers' mean (593.1 ps late), while ``act_q[154]`` sits on the earliest leaf of the west band (512.1 ps after the early derate). The path then has 80.5 ps of port wire (19.2 fF, 157 ps of slew at the port) and five BUFx2 hold buffers with up to 113 ps of slew. The operand inputs carry more hold buffers than in run stc_core-07, counted by script in both final netlists along each input's single-load buffer chain from the port: 1.98 an ``op_act`` input (up to 8) against 1.47, 4.29 an ``op_weight`` input against 3.84, 5.93 a ``prune_in_data`` input against 3.52; 5,535 of the 9,206 hold buffers against 4,417.
+- Operand inputs (the 15 worst of the flow's 20): the port budget of 330 ps counts from the ``clk`` registers' mean (593.1 ps late), while ``act_q[154]`` sits on the earliest leaf of the west band (512.1 ps after the early derate). The path then has 80.5 ps of port wire (19.2 fF, 157 ps of slew at the port) and five BUFx2 hold buffers with up to 113 ps of slew. The operand inputs carry more hold buffers than in run stc_core-07, counted by script in both final netlists along each input's single-load buffer chain from the port: 1.98 an ``op_act`` input (up to 8) against 1.47, 4.29 an ``op_weight`` input against 3.84, 5.93 a ``prune_in_data`` input against 3.52; 5,535 of the 9,206 hold buffers against 4,417. On ``op_act[154]`` all five came from the clock-tree stage; why that stage put more on the inputs than in run stc_core-06 was not found.
 - The pruning unit (to -17.2 ps): launch and capture now share the south tree down to ``clkbuf_0_clk_band_south`` (35.3 ps of reconvergence credit where run stc_core-07 had 7.1 ps), but the launch register's clock arrives at 606.1 ps (late) and the capture register's at 511.9 ps (early), about 38 ps apart before the derates. The south tree now reaches the unit's registers in the west band's foot and in the middle of the die, its leaves lie 581 to 650 ps after the ECO, and the leaf balance can delay an early leaf but cannot speed up a late one.
 
 Own checks
