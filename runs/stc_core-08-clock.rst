@@ -211,3 +211,24 @@ What follows
 - The ECO's repair reads a resized cell's nets on placement estimates, which run under the routed wires at the west edge's crowded inputs; a second ECO round on this layout's extraction would read them routed.
 - The pruning unit on one tree spreads that tree's leaves; a region that keeps the unit in the south band, or a tap of its own, would keep its leaves close.
 - scripts/level_skew.tcl: register pairs only, with the reconvergence credit on the side that the timing check takes.
+
+The skew check measured again
+-----------------------------
+
+scripts/level_skew.tcl now pairs every register with the register data pins, scan inputs included, that its fan-out reaches (a clock gate's enable is left out), and takes each pair's skew as the difference of the two clock pins' nominal latencies, the mean of the early and late arrival. ``make check-flat-timing-slow`` and ``-fast`` with ``CROSS_CORE_RUN=build/signoff/stc_core-08``, on this run's sign-off netlist and extraction:
+
+.. code-block:: text
+
+   register pairs timed for skew: 1089834, after 508 s
+   skew top to top: 41.5 ps from u_clk_reset.rst_n_copies[19]$_DFF_P_ to u_result_stage.res_valid$_SDFF_PN0_
+   skew top to tile: -34.6 ps from u_clk_reset.rst_n_copies[10]$_DFF_P_ to g_row[2].g_col[2].u_tile/rst_n_q$_DFF_P_
+   skew tile to top: 33.9 ps from g_row[3].g_col[3].u_tile/drain_lane.d_out_valid$_SDFF_PN0_ to u_result_stage.valid_stage[0]$_SDFF_PN0_
+   skew tile to tile: -17.9 ps from g_row[1].g_col[2].u_tile/drain_lane.shadow[198]$_DFF_P_ to g_row[1].g_col[2].u_tile/drain_lane.d_out_data[45]$_DFF_P_
+   between clocks: 27.7 ps from u_clk_reset.rst_n_early$_DFF_P_ to u_axi_slave.s_axi_awready$_DFF_P_
+   FIGURE level_skew_ns_slow 0.0415
+   CHECK PASS level_skew_ns_slow
+   (fast) skew top to top: 44.2 ps from u_operand_skew.weight_q[509]$_DFF_P_ to u_prune.block_q[51]$_DFF_P_
+   FIGURE level_skew_ns_fast 0.0442
+   CHECK PASS level_skew_ns_fast
+
+The other figures of both runs are those above. Both runs still fail as a whole (setup at SS, top-to-tile hold at FF), so ``check_pair`` did not reach the spoiled twin; it was run by hand at SS (``SPOIL="spef clock"``, one tile clocked 300 ps late) and failed as it must: ``CHECK FAIL level_skew_ns_slow: -276.8 ps of skew across both levels from g_row[1].g_col[1].u_tile/drain_lane.shadow[154]$_DFF_P_ to g_row[1].g_col[2].u_tile/w_out_data[41]$_DFF_P_``. The pair count excludes pairs between ``clk`` and ``aclk``, whose worst is printed apart.

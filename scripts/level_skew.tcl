@@ -11,24 +11,101 @@ proc late_rise {pin} {
 }
 
 # BOTH LEVELS
-# report_clock_skew pairs launch and capture registers of every timed path,
-# tile registers included. It adds the clock uncertainty to the latency
-# difference, so the uncertainty is set to zero first, once every slack check
-# is done.
+# The skew of a pair of registers that a timing path joins is the difference
+# of their clock arrivals, capture less launch, each at its nominal latency:
+# the mean of the early and the late arrival at the clock pin, about which the
+# derates of 0.95 and 1.05 lie evenly. The derates and the reconvergence credit
+# on the shared part of the tree are the slack checks' to judge. Pairs are found
+# from each register's output pins to the register data pins, scan inputs
+# included, that its fan-out reaches; a clock gate's enable is no register and
+# is left out.
+#
+# report_clock_skew, used before, gave figures that are no register pair's
+# skew: its hold figure subtracted the reconvergence credit that the hold check
+# adds (u_prune.block_q[76] to magnitude_s2[173]: -159.6 ps there, and -40.0 ps
+# of skew in report_checks, on run stc_core-08), and its setup figure counted a
+# clock gate's enable check inside the tile (126.0 ps).
+proc nominal_rise {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    give_up "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0 * [sta::unit_scale time]}]
+}
+
+set latency [dict create]
+set clock_of [dict create]
 foreach clock [all_clocks] {
-  set_clock_uncertainty 0 $clock
-  foreach other [all_clocks] {
-    set_clock_uncertainty -from $clock -to $other 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    dict set latency $cell [nominal_rise $pin]
+    dict set clock_of $cell [get_name $clock]
   }
 }
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
-set skew [expr {max(abs([sta::worst_clk_skew_cmd setup 0]), abs([sta::worst_clk_skew_cmd hold 0]))}]
-if {$skew == 0} {
-  give_up "report_clock_skew found no pair of registers"
+if {![dict size $latency]} {
+  give_up "no register on a rising clock edge"
 }
-report level_skew_ns_$corner [ns $skew] [expr {$skew <= $level_skew_limit}] \
-  [format "%.1f ps of skew across both levels, over the 100 ps limit" [expr {$skew * 1e12}]]
+
+# The worst pair of each kind: launch level to capture level, within a clock.
+proc level_of {cell} {
+  return [expr {[owner $cell] eq "" ? "top" : "tile"}]
+}
+set pairs 0
+set worst_pair [dict create]
+set worst_cross {0.0 "" ""}
+dict for {launch launch_latency} $latency {
+  set outputs [get_pins -quiet -of_objects [get_cells $launch] -filter "direction==output"]
+  if {![llength $outputs]} {
+    continue
+  }
+  set ends [get_fanout -from $outputs -endpoints_only -flat]
+  foreach end $ends {
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set capture [get_full_name [get_cells -of_objects $end]]
+    if {![dict exists $latency $capture] || $capture eq $launch} {
+      continue
+    }
+    set skew [expr {[dict get $latency $capture] - $launch_latency}]
+    if {[dict get $clock_of $capture] ne [dict get $clock_of $launch]} {
+      if {abs($skew) > abs([lindex $worst_cross 0])} {
+        set worst_cross [list $skew $launch $capture]
+      }
+      continue
+    }
+    incr pairs
+    set kind "[level_of $launch] to [level_of $capture]"
+    if {![dict exists $worst_pair $kind] || abs($skew) > abs([lindex [dict get $worst_pair $kind] 0])} {
+      dict set worst_pair $kind [list $skew $launch $capture]
+    }
+  }
+}
+puts "register pairs timed for skew: $pairs, after [expr {[clock seconds] - $started}] s"
+if {!$pairs} {
+  give_up "no pair of registers joined by a path"
+}
+set skew 0.0
+foreach kind {"top to top" "top to tile" "tile to top" "tile to tile"} {
+  if {![dict exists $worst_pair $kind]} {
+    give_up "no register pair from $kind"
+  }
+  lassign [dict get $worst_pair $kind] value launch capture
+  puts [format "skew %s: %.1f ps from %s to %s" $kind [expr {$value * 1e12}] $launch $capture]
+  if {abs($value) > abs($skew)} {
+    set skew $value
+    set worst [list $launch $capture]
+  }
+}
+lassign $worst_cross value launch capture
+if {$launch ne ""} {
+  puts [format "between clocks: %.1f ps from %s to %s" [expr {$value * 1e12}] $launch $capture]
+}
+lassign $worst launch capture
+report level_skew_ns_$corner [ns [expr {abs($skew)}]] [expr {abs($skew) <= $level_skew_limit}] \
+  [format "%.1f ps of skew across both levels from %s to %s, over the 100 ps limit" \
+    [expr {$skew * 1e12}] $launch $capture]
 
 # Spread of the late rising arrival over every clk register, tiles included.
 set arrivals {top {} tile {}}

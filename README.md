@@ -20,7 +20,7 @@ The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/p
 | hold, top | SS and FF | +2.3 ps SS, +4.3 ps TT, -7.4 ps FF (18 endpoints, into the column-0 tiles' `w_in_data`) after the routed ECO (open); -15.4 ps FF in run stc_core-07 | stc_core-08, sign-off |
 | AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 14.5 ps after the `clk` registers' mean at SS (607.9 against 593.4 ps), flow timing on extracted parasitics; 74 ps in run stc_core-04 | stc_core-08 |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 20.2 ps; across both levels 159.6 ps SS (open; the check's hold figure subtracts the reconvergence credit that the hold check adds, see signoff/pending), 98.0 ps FF | stc_tile-04, `make check-flat-timing` on stc_core-08 |
+| skew | 100 ps across the hierarchy | tile 20.2 ps; across both levels 41.5 ps SS, 44.2 ps FF, over 1,089,834 register pairs that a path joins, at nominal latency | stc_tile-04, `make check-flat-timing` on stc_core-08 |
 | neighbour tile clock pins | 15 ps at FF | 2.3 ps at FF (55.0 ps in run stc_core-04) | `make check-flat-timing` on stc_core-08 |
 | hold buffers | under 8% of cell area | tile 1.81%; top 8.40% (open) | `make check-cells-routed` on stc_tile-04, stc_core-08 |
 | SLVT share | at most 28% of cells | tile 23.1%, top 4.8% | `make check-cells-routed` on stc_tile-04, stc_core-08 |
@@ -32,7 +32,7 @@ The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/p
 | placed cells | about 402,000 | 16 x 20,919 + 58,847 = 393,551 | stc_tile-04, stc_core-08 (`make check-cells-routed`) |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
 
-The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. The top's sign-off run (run stc_core-08, after its routed ECO) ends SIGNOFF FAIL: 27 checks pass, DRC, LVS, routing, clocks (clock slew 49.7 ps at TT against 60, port skew 31.0 ps against 41.7), IR drop, power, gate-level simulation and equivalence among them; slack is open on setup and on hold at FF, electrical on one slew pin, and the record check failed on figures that moved from run stc_core-07's, which a second run (`--only size,slack,power,routing --record`) renewed. Each open item is listed in `signoff/pending` with its figure. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own cross-level checks ran on the routed layouts on run stc_core-08: the IR sum passes; flat timing misses setup by 73.5 ps at SS (operand inputs) and hold by 13.5 ps at FF (an operand register into tile (3,0)); the skew across both levels misses at SS (159.6 ps, a figure that the check over-states as signoff/pending says) and passes at FF (98.0 ps); the neighbouring tile clock pins pass (2.3 ps at FF); hold buffers take 8.40% of the cell area against 8% (`signoff/pending`).
+The bench's sign-off runs at both levels pass on the RTL. The tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included. The top's sign-off run (run stc_core-08, after its routed ECO) ends SIGNOFF FAIL: 27 checks pass, DRC, LVS, routing, clocks (clock slew 49.7 ps at TT against 60, port skew 31.0 ps against 41.7), IR drop, power, gate-level simulation and equivalence among them; slack is open on setup and on hold at FF, electrical on one slew pin, and the record check failed on figures that moved from run stc_core-07's, which a second run (`--only size,slack,power,routing --record`) renewed. Each open item is listed in `signoff/pending` with its figure. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own cross-level checks ran on the routed layouts on run stc_core-08: the IR sum passes; flat timing misses setup by 73.5 ps at SS (operand inputs) and hold by 13.5 ps at FF (an operand register into tile (3,0)); the skew across both levels passes (41.5 ps at SS, 44.2 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.3 ps at FF); hold buffers take 8.40% of the cell area against 8% (`signoff/pending`).
 
 ## Layout of the repository
 
