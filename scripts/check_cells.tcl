@@ -51,7 +51,9 @@ proc hold_buffer {inst} {
 
 # SPOILED INPUT
 # Every counted cell that has a twin in the SLVT flavour is swapped to it, and
-# hold buffers are added until they hold a tenth of the area.
+# hold buffers are added until they hold a tenth of the area. The H-tree's
+# buffers are dont_touch, which stops a swap (ODB-0368), so the mark is
+# cleared in this session's copy first.
 if {[info exists ::env(SPOIL)]} {
   set db [ord::get_db]
   set area 0
@@ -64,6 +66,7 @@ if {[info exists ::env(SPOIL)]} {
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     if {[regsub {_(L|R)$} [$master getName] {_SL} twin_name]} {
       set twin [$db findMaster $twin_name]
+      $inst setDoNotTouch 0
       if {$twin ne "NULL" && [$inst swapMaster $twin]} {
         incr swapped
       }
