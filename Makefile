@@ -71,7 +71,8 @@ ci: ci-dirs
 # ROUTED CHECKS
 # The project's own checks on the routed layouts of both levels.
 STC_TILE_FINAL_ODB := $(STC_TILE_RESULTS)/6_final.odb
-# The top's last database is the routed ECO's (flow/stc_core/eco.tcl).
+# The top's last database is the second round of the routed ECO
+# (flow/stc_core/eco_data.tcl).
 STC_CORE_FINAL_ODB := $(STC_CORE_ECO_RESULTS)/6_final.odb
 CHECKS_CELLS_FINAL = timeout 900 $(CHECKS_OPENROAD) scripts/check_cells.tcl
 CHECKS_SCAN_CORE = scripts/check_scan.py stc_core --odb $(STC_CORE_FINAL_ODB) --block-odb $(STC_TILE_FINAL_ODB)

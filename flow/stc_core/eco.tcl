@@ -1,61 +1,17 @@
-# ROUTED ECO
+# ROUTED ECO, FIRST ROUND
 # Balances the band clock trees and repairs the slew, setup and hold misses left
 # on the routed top, on its extracted parasitics, and routes the top again from
 # its global-route guides. Reads the final database of the
 # base run and writes 5_route.odb and 5_route.sdc of the eco variant, from
-# which the flow's final stage and GDS run again.
+# which the flow's final stage and GDS run again. The clock nets that this
+# round changes are timed on placement estimates until they are routed, so the
+# second round (eco_data.tcl) repairs the data paths again on them routed.
 #
 # The functional constraints are read, so scan_en is held low and the scan
 # enable pins, which only the flow's constraints time at speed, take no repair.
 # The tile inputs that miss hold (scan_in, rst_n, a_in_data) are checked in
 # both modes alike.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set source_dir $::env(STC_CORE_ECO_SOURCE)
-set target_dir $::env(RESULTS_DIR)
-read_db $source_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/stc_core/func.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
-}
-# Routed nets are timed as extracted. Each net that the ECO makes or changes is
-# estimated from placement: with the extracted parasitics alone the repair
-# timed new nets without wire (EST-0027), so long nets that it split still
-# missed the slew limit after routing (9 pins after the ECO of run stc_core-04).
-# Estimating every net before reading the parasitics stops insert_buffer with
-# EST-0104.
-est::set_parasitics_src placement
-# The platform estimates clock wires at 51 ohm/um; the tree runs on M6 and M7.
-# With that default, the clock nets that the delay buffers below change read up
-# to 124 ps late on a copy of run stc_core-06.
-set_wire_rc -clock -layer M6
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-}
-set block [ord::get_db_block]
-
-source flow/stc_core/clock_arrival.tcl
-source flow/stc_core/reports.tcl
-stc_core_timing_report $::env(REPORTS_DIR)/6_eco_before.rpt "before the ECO"
-
-# The state of every instance, to find what the repair touched.
-proc instance_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-remove_fillers
-set before [instance_state]
-global_route -start_incremental
+source flow/stc_core/eco_open.tcl
 
 # CLOCK SINKS ON TRUNK NETS
 # The tree builder hung six registers on trunk nets, which drive other clock
@@ -270,68 +226,4 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 2 -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
 repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
 
-# Only new and resized cells move: the others are locked while the placer
-# legalizes.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# What the ECO touched: new, resized or moved instances and their nets.
-set after [instance_state]
-set touched {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    lappend touched $name
-  }
-}
-set nets [dict create]
-foreach name $touched {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-# The whole top is routed again from the global-route guides: every signal net
-# loses its wires. The incremental route, with only the touched nets and their
-# neighbours' nets rewired, stopped with DRT-1231 (a pin without access point)
-# on pins of untouched cells in three of four attempts (run stc_core-06 twice,
-# run stc_core-07's second attempt, on u_result_stage.g_row[1].u_convert.
-# fine_shift[0]/D); the router then, called again in the same session with all
-# wires taken up, stalled at 1,226 violations. A route of the whole top from its
-# guides converged in run stc_core-06 in 2,399 s.
-utl::info FLW 980 "ECO: [llength $touched] instances new, resized or moved, on [dict size $nets] nets."
-set rewired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-utl::info FLW 984 "ECO: wires of all $rewired signal nets taken up; the whole top is routed again."
-global_route -end_incremental
-write_db $target_dir/5_eco_placed.odb
-
-# ROUTE
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $target_dir/5_route.odb
-file copy -force $source_dir/5_route.sdc $target_dir/5_route.sdc
+source flow/stc_core/eco_close.tcl

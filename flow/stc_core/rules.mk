@@ -120,31 +120,37 @@ stc_core-final: stc_core-route
 	    && $(STC_CORE_ORFS) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_shift STC_CORE_MODE=shift'
 
 # ROUTED ECO
-# Slew and hold repair on the routed top's extracted parasitics, with only the
-# changed nets routed again (eco.tcl), then the final stage and GDS again, in
-# a flow variant of its own.
-# $(1) round's variant, $(2) the variant that it reads, $(3) hold margin (ps)
+# Slew, setup and hold repair on the routed top's extracted parasitics, with the
+# top routed again from its global-route guides, then the final stage and GDS
+# again, each round in a flow variant of its own.
+# $(1) round's variant, $(2) the variant that it reads, $(3) hold margin (ps),
+# $(4) the round's script
 define stc_core_eco
 	$(STC_CORE_STAGE) $(1) $(if $(filter base,$(2)),final,$(2)) \
-	  "$(STC_CORE_COMMON) $(STC_CORE_TILE_GDS) $(STC_CORE_TILE_INSERTION) flow/stc_core/eco.tcl flow/stc_core/hold_padding.tcl flow/stc_core/clock_balance.tcl flow/stc_core/tile_clock_pins.tcl \
+	  "$(STC_CORE_COMMON) $(STC_CORE_TILE_GDS) $(STC_CORE_TILE_INSERTION) $(4) flow/stc_core/eco_open.tcl flow/stc_core/eco_close.tcl flow/stc_core/input_trim.tcl flow/stc_core/hold_padding.tcl flow/stc_core/clock_balance.tcl flow/stc_core/tile_clock_pins.tcl \
 	   flow/stc_core/final_report.tcl flow/stc_core/final_timing.tcl $(STC_CORE_REPORT_HOOKS)" \
 	  "$(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.odb $(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.gds \
 	   $(STC_CORE_WORK)/results/asap7/stc_core/$(1)/6_final.spef \
 	   $(STC_CORE_WORK)/reports/asap7/stc_core/$(1)/6_stc_core_timing_func.rpt \
 	   $(STC_CORE_WORK)/reports/asap7/stc_core/$(1)/6_stc_core_timing_shift.rpt" \
 	  bash -c 'mkdir -p $(STC_CORE_WORK)/results/asap7/stc_core/$(1) \
-	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/stc_core/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_eco \
 	      STC_CORE_ECO_SOURCE=$(STC_CORE_WORK)/results/asap7/stc_core/$(2) STC_CORE_HOLD_MARGIN=$(3) \
 	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) do-finish do-gds \
 	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_func STC_CORE_MODE=func \
 	    && $(STC_CORE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/stc_core/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_shift STC_CORE_MODE=shift'
 endef
 
-# One round, on the base run's extracted parasitics. Its clock changes are
-# timed on placement estimates until they are routed. A second round, on the
-# first round's layout, stopped in detailed routing in run stc_core-04, before
-# the ECO could route the whole top again; it has not run since.
-STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco
-.PHONY: stc_core-eco
-stc_core-eco: stc_core-final
-	$(call stc_core_eco,eco,base,5)
+# The first round, on the base run's extracted parasitics, balances the clock
+# trees and repairs; its clock changes are timed on placement estimates until
+# they are routed. The second round, on the first round's extracted layout,
+# changes no clock net: it trims the input ports' hold buffers and repairs the
+# data paths again (eco_data.tcl). Its layout is the top's last, which the
+# sign-off, the routed checks and the hand-off read.
+STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco2
+.PHONY: stc_core-eco1 stc_core-eco
+stc_core-eco1: stc_core-final
+	$(call stc_core_eco,eco,base,5,flow/stc_core/eco.tcl)
+
+stc_core-eco: stc_core-eco1
+	$(call stc_core_eco,eco2,eco,5,flow/stc_core/eco_data.tcl)
