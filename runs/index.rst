@@ -136,3 +136,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,987 of its own
      - cd81426
+   * - :doc:`stc_core-09-trim`
+     - stc_core
+     - second ECO round on run stc_core-08's first round, final, GDS, sign-off
+     - -21.7
+     - -305
+     - -20.3 (SS)
+     - 0
+     - 0
+     - 16 tiles and 7,883 of its own
+     - 00f62f5
