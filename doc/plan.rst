@@ -255,7 +255,7 @@ The band trees are evened out branch by branch, and each tap is then delayed unt
 
 The balance holds to global route and not after extraction. Routed, the band trees come out faster than the tile pins, so the bands end before the tiles' registers (run stc_core-08: mean 559.7 ps, the east band earliest with a mean of 527.6 ps, against 592.2 ps), and within each band the leaf nets' means spread over 46 to 86 ps. The routed ECO therefore balances the band trees again on the extracted parasitics, leaf by leaf: each leaf net needs round((target - its registers' mean) / 24 ps) BUFx4 delay buffers, and each branch takes in front of its buffer the least that the leaves below it need, from the tap down (run stc_core-08: 182 buffers, 2 at the east tap). Leaf nets over 55 ps of clock slew at SS are split in two halves with a BUFx8 each (9 leaves). Flat timing of both levels after that ECO puts the band registers' mean at 593.4 ps and the tiles' at 591.2 ps. The leaf balance can delay an early leaf but not speed up a late one, so the south tree, which reaches the whole pruning unit, keeps its leaves 581 to 650 ps apart. The south band's tree is the longest at the tree stage, so it sets the latency of everything else. More taps along the south and east bands would shorten every path that two registers do not share.
 
-The ECO has a second round (flow/stc_core/eco_data.tcl) on the first round's extracted layout, which changes no clock net, so that its data repair reads every launch and capture latency as extracted. The input ports' hold delay is placed at the clock tree and at global route against band trees timed on placement estimates, which the balance moves afterwards: in run stc_core-08 ``op_act[154]`` kept five hold buffers and +151.1 ps of hold slack at FF and missed setup by 76.4 ps. The round walks each input's buffer chain and removes hold buffers while the port's hold slack at FF, less each buffer's delay read on the extracted layout, stays above a margin (flow/stc_core/input_trim.tcl). Routing the data nets again moves the slack of paths that the round leaves alone (in run stc_core-09, by 35.2 ps of hold at FF on ``op_act[479]``, 8.1 ps of it from the clock wires routed again), so the round keeps the untouched clock nets' wires, keeps 25 ps of hold at FF after the trim and repairs setup and hold to 15 ps, and keeps the trimmed chains from the hold repair, whose placement estimates put those joined nets 18 to 30 ps under the figures that the trim read from the extracted layout (run stc_core-09).
+The ECO has a second round (flow/stc_core/eco_data.tcl) on the first round's extracted layout, which changes no clock net, so that its data repair reads every launch and capture latency as extracted. The input ports' hold delay is placed at the clock tree and at global route against band trees timed on placement estimates, which the balance moves afterwards: in run stc_core-08 ``op_act[154]`` kept five hold buffers and +151.1 ps of hold slack at FF and missed setup by 76.4 ps. The round walks each input's buffer chain and removes hold buffers while the port's hold slack at FF, less each buffer's delay read on the extracted layout, stays above 15 ps (flow/stc_core/input_trim.tcl). In run stc_core-09 it removed 1,582 buffers and the inputs' setup misses went. Routing every data net again, as both rounds do, then moves the slack of paths that the round leaves alone, by 35.2 ps of hold at FF on ``op_act[479]`` in that run (27.9 ps on its data wires, 8.1 ps on its capture clock). Larger margins did not hold it (run stc_core-10); a route that keeps the untouched nets' wires is the open step.
 
 Sizes
 -----

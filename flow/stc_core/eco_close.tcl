@@ -35,8 +35,8 @@ foreach name $touched {
     }
   }
 }
-# The top is routed again from new global-route guides: every signal net but
-# the untouched clock nets loses its wires. The incremental route, with only
+# The whole top is routed again from new global-route guides: every signal net
+# loses its wires. The incremental route, with only
 # the touched nets and their neighbours' nets rewired, stopped with DRT-1231 (a
 # pin without access point) on pins of untouched cells in three of four
 # attempts (run stc_core-06 twice, run stc_core-07's second attempt, on
@@ -51,25 +51,16 @@ dict for {name state} $before {
   }
 }
 utl::info FLW 980 "ECO: [llength $touched] instances new, resized or moved, on [dict size $nets] nets; $removed removed."
-# Clock nets that the round did not touch keep their wires. Routed again from
-# new guides, they came out different: in the second round of run stc_core-09
-# the net of htree_north_4 went from 14.2 to 18.3 fF and the capture clock of
-# u_operand_skew.act_q[479] from 368.5 to 376.6 ps at FF, and the data repair
-# had read the first round's clock wires.
 set rewired 0
-set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]]} {
-    incr kept
-    continue
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
   }
-  odb::dbWire_destroy $wire
-  incr rewired
 }
-utl::info FLW 984 "ECO: wires of $rewired signal nets taken up and routed again; $kept untouched clock nets keep theirs."
+utl::info FLW 984 "ECO: wires of all $rewired signal nets taken up; the whole top is routed again."
 # A new global route of the whole top, with the global-route stage's
 # arguments and layer adjustment, gives the guides. The incremental global
 # route that the ECO kept open before, from the first change to here, spent

@@ -11,26 +11,23 @@
 # run again.
 source flow/stc_core/eco_open.tcl
 
-# MARGINS
-# The round routes every data net again, and new routes move the slack of an
-# unchanged path. In the second round of run stc_core-09, with its clock wires
-# also routed again, u_operand_skew.act_q[479], whose input keeps no hold
-# buffer, went from +18.6 to -16.6 ps of hold at FF: 8.1 ps from its capture
-# clock and 27.9 ps from its data path, 16.4 ps of that on the port's own net
-# (20.6 fF routed before, 14.1 fF after); and the pruning unit's setup, +2.8 ps
-# after this round's repair on the first round's wires, came out at -21.7 ps
-# on other endpoints. The clock wires now stay (eco_close.tcl); the data paths
-# keep 25 ps of hold slack at FF after the trim and 15 ps of setup and hold
-# after the repair.
-set trim_margin 25.0
-set setup_margin 15.0
-
 # INPUT HOLD BUFFERS
-# The trim keeps the margin of hold slack at FF on each port that it touches.
-# A port under 25 ps of setup slack at SS sheds its slowest hold buffers first.
+# The trim keeps 15 ps of hold slack at FF on each port that it touches, the
+# margin that its reading from extracted delays leaves for the joined nets'
+# new routes. A port under 25 ps of setup slack at SS sheds its slowest hold
+# buffers first.
+#
+# Routing every data net again moves the slack of paths that the round leaves
+# alone: in run stc_core-09, u_operand_skew.act_q[479], whose input has no
+# hold buffer, went from +18.6 to -16.6 ps of hold at FF. Run stc_core-10 kept
+# the untouched clock nets' wires, trimmed to 25 ps and repaired setup and hold
+# to 15 ps, with the trimmed chains kept from the hold repair: the repair put
+# in 4,147 hold buffers (the top's share rose to 10.90%), the clk registers'
+# mean still moved, by 4.9 ps, and hold came out at -32.9 ps at SS and -20.3 ps
+# at FF. This round keeps run stc_core-09's settings.
 source flow/stc_core/input_trim.tcl
 set trim_ports [get_ports -filter "direction==input" {op_* prune_in_* res_credit s_axi_*}]
-set trim_plan [stc_core_input_trim_plan $trim_ports $trim_margin 25.0]
+set trim_plan [stc_core_input_trim_plan $trim_ports 15.0 25.0]
 set trim_cells {}
 set trim_setup {}
 foreach row $trim_plan {
@@ -55,30 +52,7 @@ foreach row [lrange [lsort -real -index 4 $trim_plan] 0 4] {
 # REPAIR
 source flow/stc_core/hold_padding.tcl
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
-
-# The trimmed chains' nets, as slew and setup repair leave them, are kept
-# from the hold repair. Their joined nets are timed on placement estimates,
-# which in run stc_core-09 read 18 to 30 ps under the plan's figures from
-# extracted delays (op_act[106]: 17.1 ps planned, -11.8 ps estimated), while
-# the routed layout gave more than the plan on three of the four ports read
-# (op_act[106] +23.0 ps, op_act[154] +29.6 ps) and 20.4 ps less on
-# op_act[236] (+5.5 ps). Hold repair on the estimates would put back the
-# buffers just taken out.
-set trimmed_nets {}
-foreach row $trim_plan {
-  set port [get_ports [lindex $row 0]]
-  lappend trimmed_nets [get_nets [get_full_name $port]]
-  foreach link [stc_core_input_chain $port] {
-    lappend trimmed_nets [get_nets -of_objects [get_pins -of_objects [lindex $link 0] -filter "direction==output"]]
-  }
-}
-if {[llength $trimmed_nets]} {
-  set_dont_touch $trimmed_nets
-}
+repair_timing -setup -setup_margin 2 -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
 repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
-if {[llength $trimmed_nets]} {
-  unset_dont_touch $trimmed_nets
-}
 
 source flow/stc_core/eco_close.tcl

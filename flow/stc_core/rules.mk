@@ -145,8 +145,7 @@ endef
 # trees and repairs; its clock changes are timed on placement estimates until
 # they are routed. The second round, on the first round's extracted layout,
 # changes no clock net: it trims the input ports' hold buffers and repairs the
-# data paths again (eco_data.tcl), with 15 ps of hold margin for the new routes
-# of the data nets. Its layout is the top's last, which the
+# data paths again (eco_data.tcl). Its layout is the top's last, which the
 # sign-off, the routed checks and the hand-off read.
 STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco2
 .PHONY: stc_core-eco1 stc_core-eco
@@ -154,4 +153,4 @@ stc_core-eco1: stc_core-final
 	$(call stc_core_eco,eco,base,5,flow/stc_core/eco.tcl)
 
 stc_core-eco: stc_core-eco1
-	$(call stc_core_eco,eco2,eco,15,flow/stc_core/eco_data.tcl)
+	$(call stc_core_eco,eco2,eco,5,flow/stc_core/eco_data.tcl)
