@@ -146,3 +146,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,883 of its own
      - 00f62f5
+   * - :doc:`stc_core-10-margins`
+     - stc_core
+     - second ECO round again, with kept clock wires and larger margins, final, GDS, sign-off (reverted)
+     - -15.5
+     - -38
+     - -33.1 (SS)
+     - 0
+     - 0
+     - 16 tiles and 8,213 of its own
+     - 9f9c099

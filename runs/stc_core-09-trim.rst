@@ -80,3 +80,26 @@ The new misses are on paths that the round did not change. ``op_act[479]`` has n
      - 376.6 ps (net of ``htree_north_4`` 14.2 fF before, 18.3 fF after)
 
 Routing every signal net again from new guides moved the H-tree's and the band trees' wires and the long input wires, by 8.1 ps later at the capture clock and 27.9 ps faster on the data side here (and 2.0 ps at the reference, 1.2 ps of hold time). The repair had read the first round's wires. The pruning unit's setup went the same way: +2.8 ps after the repair, -21.7 ps routed, on ``first_mask_s4`` endpoints that the repair had not touched. Run stc_core-10 keeps the clock nets' wires and gives the data paths margins for the new routes.
+
+Own checks across both levels
+-----------------------------
+
+``make check-flat-timing-slow`` and ``-fast`` with ``CROSS_CORE_RUN=build/signoff/stc_core-09``, and ``make check-ir-sum`` on the same run:
+
+.. code-block:: text
+
+   CHECK FAIL flat_setup_ns_slow: worst setup slack -21.7 ps
+   CHECK FAIL flat_hold_ns_slow: worst hold slack -25.0 ps
+   FIGURE top_tile_setup_ns_slow 0.1950, tile_top_setup_ns_slow 0.0237, top_tile_hold_ns_slow 0.0375, tile_top_hold_ns_slow 0.0450 (all PASS)
+   skew top to top: -42.6 ps from u_prune.block_q[53]$_DFF_P_ to u_prune.magnitude_s2[115]$_DFF_P_
+   CHECK PASS level_skew_ns_slow (0.0426)
+   CHECK PASS flat_setup_ns_fast (0.1785)
+   CHECK FAIL flat_hold_ns_fast: worst hold slack -17.2 ps
+   CHECK FAIL top_tile_hold_ns_fast: -3.4 ps from u_operand_skew.weight_data[251]$_DFF_P_/QN to g_row[1].g_col[0].u_tile/w_out_data[91]$_DFF_P_/D
+   FIGURE tile_tile_hold_ns_fast 0.0247 (PASS)
+   skew top to top: 45.5 ps from u_operand_skew.weight_q[509]$_DFF_P_ to u_prune.block_q[51]$_DFF_P_
+   CHECK PASS level_skew_ns_fast (0.0455)
+   CHECK PASS neighbour_skew_ns_fast (0.0023)
+   VDD: tile 0.195% and top 0.737%, 6.52 mV together; VSS: tile 0.222% and top 1.477%, 11.89 mV together (both PASS)
+
+Flat timing reads hold at SS 4.7 ps under the sign-off run, which times the tiles through their views; the views' own error is the open item ``views_timing``, which was not measured again on this run.
