@@ -115,16 +115,16 @@ The static drop budget is 3% of the supply on each net, from the bumps down to t
      - 0.22%
    * - top
      - 2%
-     - 0.78%
-     - 1.50%
+     - 0.74%
+     - 1.48%
    * - both, as added by ``make check-ir-sum``
      - 3%
-     - 0.98%
-     - 1.72% (12.1 mV)
+     - 0.93%
+     - 1.70% (11.9 mV)
 
-The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.02% of the supply unused on VDD and 1.28% on VSS within its 3% (run stc_core-08).
+The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.07% of the supply unused on VDD and 1.30% on VSS within its 3% (run stc_core-09).
 
-Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.9 mW, of which the 16 tiles draw 153.7 mW (run stc_core-08). Glitch power is not included, since the activity comes from a simulation without cell delays.
+Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.4 mW, of which the 16 tiles draw 153.7 mW (run stc_core-09). Glitch power is not included, since the activity comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -157,15 +157,15 @@ The port budgets count from the mean clock arrival at the registers of the top, 
      - TT
      - FF
    * - ``clk`` registers
-     - 557.3 ps
-     - 419.8 ps
-     - 340.6 ps
+     - 559.9 ps
+     - 422.3 ps
+     - 342.7 ps
    * - ``aclk`` registers
-     - 573.1 ps
-     - 422.4 ps
-     - 332.2 ps
+     - 573.4 ps
+     - 422.5 ps
+     - 332.3 ps
 
-These are the sign-off figures of run stc_core-08, taken over the registers on port paths (2,068 of ``clk``, 103 of ``aclk``), which lie within 29.6 ps (``clk``) and 1.8 ps (``aclk``) of their means at SS, and within 31.0 ps and 1.5 ps at FF. The ``aclk`` port registers come 15.8 ps after the ``clk`` ones at SS and 8.4 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 14.5 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
+These are the sign-off figures of run stc_core-09, taken over the registers on port paths (2,068 of ``clk``, 103 of ``aclk``), which lie within 36.2 ps (``clk``) and 1.8 ps (``aclk``) of their means at SS, and within 32.6 ps and 1.5 ps at FF. The ``aclk`` port registers come 13.5 ps after the ``clk`` ones at SS and 10.4 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 12.1 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
 
 Port budgets
 ------------
@@ -395,7 +395,7 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-The top is not signed off (run stc_core-08). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
+The top is not signed off (run stc_core-09). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
 
 .. list-table::
    :header-rows: 1
@@ -404,26 +404,23 @@ The top is not signed off (run stc_core-08). Its open items, each listed with it
      - Figure
      - Where
    * - setup at SS
-     - -76.4 ps on 42 of 26,814 endpoints
-     - from the operand input ports into the earliest registers of the west band, through their hold buffers, and inside the pruning unit (to -17.2 ps)
-   * - hold at FF
-     - -7.4 ps on 18 endpoints (SS and TT pass)
-     - from the west band's operand registers into the ``w_in_data`` inputs of the column-0 tiles
+     - -21.7 ps on 40 of 26,814 endpoints
+     - inside the pruning unit (``candidate_sum_s3`` to ``first_mask_s4``)
+   * - hold
+     - -20.3 ps at SS, -15.4 ps at TT, -16.6 ps at FF (22, 24 and 33 endpoints)
+     - from the ``op_act`` input ports into ``u_operand_skew.act_q``
    * - slew
-     - 1 pin at 321.2 ps against 320 ps at SS
-     - ``u_operand_skew.act_q[527]/D``, on the ``op_act`` input stretch
+     - 3 pins, the worst at 334.9 ps against 320 ps at SS
+     - inverters that drive activation links into the north row's tiles
    * - flat timing
-     - setup -73.5 ps at SS, hold -13.5 ps at FF
-     - the operand inputs, and an operand register into tile (3,0), which the tile's view shows at -7.4 ps
-   * - hold buffers
-     - 8.40% of the top's cell area against 8%
-     - 5,535 of 9,206 on the operand and prune inputs
+     - setup -21.7 ps at SS, hold -25.0 ps at SS and -17.2 ps at FF, top-to-tile hold -3.4 ps at FF
+     - the pruning unit, the operand inputs, and an operand register into tile (1,0)
 
-The clock slew, port skew, ``aclk`` balance (14.5 ps), skew across both levels (41.5 ps at SS and 44.2 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.3 ps at FF) and tile-to-tile hold (+24.6 ps at FF) pass in run stc_core-08.
+The clock slew, port skew, ``aclk`` balance (12.1 ps), skew across both levels (42.6 ps at SS and 45.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.3 ps at FF), tile-to-tile hold (+24.7 ps at FF) and the hold-buffer share (7.18%) pass in run stc_core-09.
 
 Parts of the layout were not checked, each for the reason given:
 
-- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 357,815 in the top in run stc_core-08) are not judged.
+- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 353,815 in the top in run stc_core-09) are not judged.
 - ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell pins and extracted no device, and the run of the top traced the tiles to their pins without looking inside.
 - ASAP7 has no antenna rules, and antennas were not checked.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.
