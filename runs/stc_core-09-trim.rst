@@ -103,3 +103,8 @@ Own checks across both levels
    VDD: tile 0.195% and top 0.737%, 6.52 mV together; VSS: tile 0.222% and top 1.477%, 11.89 mV together (both PASS)
 
 Flat timing reads hold at SS 4.7 ps under the sign-off run, which times the tiles through their views; the views' own error is the open item ``views_timing``, which was not measured again on this run.
+
+The record
+----------
+
+``signoff run signoff/stc_core.toml --only size,slack,power,routing --record -j 12 --out build/signoff/stc_core-09-record`` (SIGNOFF PARTIAL) wrote six of this run's figures into runs/signoff.csv: setup and hold slack, power, wire length, period and synthesized cells. The cell area stays that of run stc_core-07 (7,997 um2, within 2% of this run's 7,883 um2). ``make check-scan-core`` on this layout passes (169 chains, the longest 235).

@@ -24,7 +24,7 @@ The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/p
 | neighbour tile clock pins | 15 ps at FF | 2.3 ps at FF (55.0 ps in run stc_core-04) | `make check-flat-timing` on stc_core-09 |
 | hold buffers | under 8% of cell area | tile 1.81%; top 7.18% | `make check-cells-routed` on stc_tile-04, stc_core-09 |
 | SLVT share | at most 28% of cells | tile 23.1%, top 4.9% | `make check-cells-routed` on stc_tile-04, stc_core-09 |
-| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile` on stc_tile-04, `make check-scan-core` on stc_core-08 |
+| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile` on stc_tile-04, `make check-scan-core` on stc_core-09 |
 | clock gating | accumulators and drain | 6 gates per tile (accumulators, shadows) | stc_tile-01 |
 | tile floorplan | square, 54% utilization | 72.09 um square, 54.3% routed | stc_tile-04, `make check-floorplan-tile-routed` |
 | top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels (check passes on run stc_core-09); 59.5% utilization routed in run stc_core-04 | stc_core-09, `make check-floorplan-core-routed` |
