@@ -20,7 +20,7 @@ What the round does
 - It walks each input port's buffer chain to the first net that fans out or ends on a non-buffer (flow/stc_core/input_trim.tcl) and removes hold buffers (``hold<N>``) while the port's hold slack at FF, less each removed buffer's delay to the next pin of the chain, stays above the margin. A port under 25 ps of setup slack sheds its slowest buffers at SS first, the others their fastest at FF. The figures are read on the extracted layout before any change.
 - The buffers are removed by hand (loads moved to the net in front, the buffer and its output net deleted), since the resizer's ``remove_buffers`` stopped with ``GRT-0703`` inside the incremental global route.
 - Slew, setup and hold repair follow, with no clock change.
-- The first attempt kept the ECO's incremental global route open, as the first round does. Its ``global_route -end_incremental`` spent 38 minutes in maze routing (``FastRouteCore::mazeRouteMSMD``, read with gdb) and was stopped. The ECO now routes the top globally anew, with the global-route stage's arguments: 90 s, no overflow, 752,104 um.
+- The first attempt kept the ECO's incremental global route open, as the first round did in run stc_core-08. Its ``global_route -end_incremental`` spent 38 minutes in maze routing (``FastRouteCore::mazeRouteMSMD``, read with gdb) and was stopped. The ECO now routes the top globally anew, with the global-route stage's arguments: 90 s, no overflow, 752,104 um.
 
 .. code-block:: text
 

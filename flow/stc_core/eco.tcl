@@ -1,7 +1,7 @@
 # ROUTED ECO, FIRST ROUND
 # Balances the band clock trees and repairs the slew, setup and hold misses left
 # on the routed top, on its extracted parasitics, and routes the top again from
-# its global-route guides. Reads the final database of the
+# a new global route (eco_close.tcl). Reads the final database of the
 # base run and writes 5_route.odb and 5_route.sdc of the eco variant, from
 # which the flow's final stage and GDS run again. The clock nets that this
 # round changes are timed on placement estimates until they are routed, so the

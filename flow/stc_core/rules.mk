@@ -121,7 +121,7 @@ stc_core-final: stc_core-route
 
 # ROUTED ECO
 # Slew, setup and hold repair on the routed top's extracted parasitics, with the
-# top routed again from its global-route guides, then the final stage and GDS
+# top routed again from a new global route, then the final stage and GDS
 # again, each round in a flow variant of its own.
 # $(1) round's variant, $(2) the variant that it reads, $(3) hold margin (ps),
 # $(4) the round's script
