@@ -71,8 +71,8 @@ ci: ci-dirs
 # ROUTED CHECKS
 # The project's own checks on the routed layouts of both levels.
 STC_TILE_FINAL_ODB := $(STC_TILE_RESULTS)/6_final.odb
-# The top's last database is the second round of the routed ECO
-# (flow/stc_core/eco_data.tcl).
+# The top's last database is the third round of the routed ECO
+# (flow/stc_core/eco_last.tcl).
 STC_CORE_FINAL_ODB := $(STC_CORE_ECO_RESULTS)/6_final.odb
 CHECKS_CELLS_FINAL = timeout 900 $(CHECKS_OPENROAD) scripts/check_cells.tcl
 CHECKS_SCAN_CORE = scripts/check_scan.py stc_core --odb $(STC_CORE_FINAL_ODB) --block-odb $(STC_TILE_FINAL_ODB)
@@ -120,7 +120,7 @@ signoff-core: stc_core-eco signoff-tile
 signoff: ci-dirs
 	-$(MAKE) signoff-core
 	-$(MAKE) -k check-floorplan-tile-routed check-floorplan-core-routed check-cells-routed check-scan-core check-xprop
-	-$(MAKE) -k check-flat-timing check-ir-sum
+	-$(MAKE) -k check-flat-timing check-ir-sum report-eco-moved
 	$(MAKE) signoff-verdict
 
 # The verdict of each level's run.

@@ -221,9 +221,10 @@ utl::info FLW 987 "ECO: $split clock leaf buffers for split leaves, $eco_delays 
 eco_leaf_report after
 
 # REPAIR
+# Setup to 8 ps, as in the second round (eco_data.tcl).
 source flow/stc_core/hold_padding.tcl
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 2 -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
+repair_timing -setup -setup_margin 8 -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
 repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
 
 source flow/stc_core/eco_close.tcl

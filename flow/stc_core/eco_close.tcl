@@ -1,6 +1,6 @@
 # ROUTED ECO: CLOSING
 # Shared by both rounds. Legalizes what the round placed or resized, routes the
-# top again and writes 5_route.odb and 5_route.sdc of the round's variant.
+# top again, the untouched nets inside their old guides, and writes 5_route.odb and 5_route.sdc of the round's variant.
 # Only new and resized cells move: the others are locked while the placer
 # legalizes.
 set locked {}
@@ -35,40 +35,94 @@ foreach name $touched {
     }
   }
 }
-# The whole top is routed again from new global-route guides: every signal net
-# loses its wires. The incremental route, with only
-# the touched nets and their neighbours' nets rewired, stopped with DRT-1231 (a
-# pin without access point) on pins of untouched cells in three of four
-# attempts (run stc_core-06 twice, run stc_core-07's second attempt, on
-# u_result_stage.g_row[1].u_convert.fine_shift[0]/D); the router then, called
-# again in the same session with all wires taken up, stalled at 1,226
-# violations. A route of the whole top from its guides converged in run
-# stc_core-06 in 2,399 s.
+# Nets whose pins changed although their cells did not: a removed buffer's
+# loads join its input net.
+set after_nets [net_state]
+dict for {name pins} $after_nets {
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+    dict set nets $name [$block findNet $name]
+  }
+}
 set removed 0
 dict for {name state} $before {
   if {![dict exists $after $name]} {
     incr removed
   }
 }
-utl::info FLW 980 "ECO: [llength $touched] instances new, resized or moved, on [dict size $nets] nets; $removed removed."
+utl::info FLW 980 "ECO: [llength $touched] instances new, resized or moved, $removed removed; [dict size $nets] nets touched."
+# The touched nets, for the comparison of the parasitics before and after
+# the round (scripts/eco_moved.py).
+set handle [open $::env(REPORTS_DIR)/6_eco_touched_nets.txt w]
+puts $handle [join [lsort [dict keys $nets]] \n]
+close $handle
+
+# ROUTE GUIDES
+# Every net that the round did not touch keeps the global-route guides of the
+# layout that the round read, so that the detailed router lays it out as
+# before and the paths that the round left alone keep the parasitics that it
+# read. A new global route of the whole top gives the touched nets their
+# guides. Without this, run stc_core-09's second round routed every net from
+# new guides, and untouched paths moved by up to 35 ps (op_act[479] from +18.6
+# to -16.6 ps of hold at FF, 27.9 ps of it on its data wires).
+#
+# Untouched clock nets keep their wires as well; the router accepted them
+# (run stc_core-10). Every other signal net loses its wires and is routed
+# again inside its guides. Keeping the wires of all untouched nets stopped
+# the router with DRT-1231 (a pin without access point) on pins of untouched
+# cells in three of four attempts (run stc_core-06 twice, run stc_core-07's
+# second attempt, on u_result_stage.g_row[1].u_convert.fine_shift[0]/D).
+set guides [dict create]
 set rewired 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
+  set name [$net getName]
+  set untouched [expr {![dict exists $nets $name]}]
+  if {$untouched} {
+    set rows {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend rows [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $rows]} {
+      dict set guides $name $rows
+    }
   }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {$untouched && [$net getSigType] eq "CLOCK"} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy $wire
+  incr rewired
 }
-utl::info FLW 984 "ECO: wires of all $rewired signal nets taken up; the whole top is routed again."
-# A new global route of the whole top, with the global-route stage's
-# arguments and layer adjustment, gives the guides. The incremental global
-# route that the ECO kept open before, from the first change to here, spent
-# over 38 minutes in maze routing after the second round had removed 1,582
-# buffers and was stopped; a whole global route takes about 83 s (run
-# stc_core-08's global-route stage).
+utl::info FLW 984 "ECO: wires of $rewired signal nets taken up; $kept untouched clock nets keep theirs; [dict size $guides] untouched nets keep their guides."
+
+# The global route, with the global-route stage's arguments and layer
+# adjustment. The incremental global route that the ECO kept open before,
+# from the first change to here, spent over 38 minutes in maze routing after
+# the second round had removed 1,582 buffers and was stopped; a whole global
+# route takes about 83 s (run stc_core-08's global-route stage).
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+set restored 0
+dict for {name rows} $guides {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach row $rows {
+    lassign $row layer via_layer x0 y0 x1 y1 congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+    incr restored
+  }
+}
+utl::info FLW 977 "ECO: $restored guides of [dict size $guides] untouched nets restored over the new global route."
 write_db $target_dir/5_eco_placed.odb
 
 # ROUTE

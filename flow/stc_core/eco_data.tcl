@@ -24,7 +24,9 @@ source flow/stc_core/eco_open.tcl
 # to 15 ps, with the trimmed chains kept from the hold repair: the repair put
 # in 4,147 hold buffers (the top's share rose to 10.90%), the clk registers'
 # mean still moved, by 4.9 ps, and hold came out at -32.9 ps at SS and -20.3 ps
-# at FF. This round keeps run stc_core-09's settings.
+# at FF. This round keeps run stc_core-09's trim and hold margin; the closing
+# (eco_close.tcl) now keeps the untouched nets' guides, so that the paths that
+# the round leaves alone keep the parasitics that it read.
 source flow/stc_core/input_trim.tcl
 set trim_ports [get_ports -filter "direction==input" {op_* prune_in_* res_credit s_axi_*}]
 set trim_plan [stc_core_input_trim_plan $trim_ports 15.0 25.0]
@@ -50,9 +52,12 @@ foreach row [lrange [lsort -real -index 4 $trim_plan] 0 4] {
 }
 
 # REPAIR
+# Setup is repaired to 8 ps: the touched nets are timed on placement
+# estimates, and the untouched ones are routed again inside their old guides,
+# which moves them by a few ps.
 source flow/stc_core/hold_padding.tcl
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 2 -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
+repair_timing -setup -setup_margin 8 -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
 repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
 
 source flow/stc_core/eco_close.tcl

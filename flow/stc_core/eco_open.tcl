@@ -47,5 +47,25 @@ proc instance_state {} {
   return $state
 }
 
+# The pins of every signal net, to find the nets whose pins the repair changed
+# without touching their cells, such as a net that a removed buffer's loads
+# join.
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
 remove_fillers
 set before [instance_state]
+set before_nets [net_state]

@@ -145,12 +145,33 @@ endef
 # trees and repairs; its clock changes are timed on placement estimates until
 # they are routed. The second round, on the first round's extracted layout,
 # changes no clock net: it trims the input ports' hold buffers and repairs the
-# data paths again (eco_data.tcl). Its layout is the top's last, which the
-# sign-off, the routed checks and the hand-off read.
-STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco2
-.PHONY: stc_core-eco1 stc_core-eco
+# data paths again (eco_data.tcl).
+#
+# A third round repairs what the second round's route left short, on its
+# extracted layout (eco_last.tcl), with no trim and no clock change. Its layout
+# is the top's last, which the sign-off, the routed checks and the hand-off
+# read.
+STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco3
+.PHONY: stc_core-eco1 stc_core-eco2 stc_core-eco
 stc_core-eco1: stc_core-final
 	$(call stc_core_eco,eco,base,5,flow/stc_core/eco.tcl)
 
-stc_core-eco: stc_core-eco1
+stc_core-eco2: stc_core-eco1
 	$(call stc_core_eco,eco2,eco,5,flow/stc_core/eco_data.tcl)
+
+stc_core-eco: stc_core-eco2
+	$(call stc_core_eco,eco3,eco2,5,flow/stc_core/eco_last.tcl)
+
+# What each ECO round moved: the extracted capacitance of the nets that it did
+# not touch, before and after it (scripts/eco_moved.py). A report, not a check:
+# it fails only when an input is missing or unparsed.
+STC_CORE_RESULTS_ROOT := $(STC_CORE_WORK)/results/asap7/stc_core
+STC_CORE_REPORTS_ROOT := $(STC_CORE_WORK)/reports/asap7/stc_core
+.PHONY: report-eco-moved
+report-eco-moved: stc_core-eco
+	python3 scripts/eco_moved.py $(STC_CORE_RESULTS_ROOT)/base/6_final.spef $(STC_CORE_RESULTS_ROOT)/eco/6_final.spef \
+	  $(STC_CORE_REPORTS_ROOT)/eco/6_eco_touched_nets.txt $(STC_CORE_REPORTS_ROOT)/eco/6_eco_moved.rpt
+	python3 scripts/eco_moved.py $(STC_CORE_RESULTS_ROOT)/eco/6_final.spef $(STC_CORE_RESULTS_ROOT)/eco2/6_final.spef \
+	  $(STC_CORE_REPORTS_ROOT)/eco2/6_eco_touched_nets.txt $(STC_CORE_REPORTS_ROOT)/eco2/6_eco_moved.rpt
+	python3 scripts/eco_moved.py $(STC_CORE_RESULTS_ROOT)/eco2/6_final.spef $(STC_CORE_RESULTS_ROOT)/eco3/6_final.spef \
+	  $(STC_CORE_REPORTS_ROOT)/eco3/6_eco_touched_nets.txt $(STC_CORE_REPORTS_ROOT)/eco3/6_eco_moved.rpt
