@@ -115,16 +115,16 @@ The static drop budget is 3% of the supply on each net, from the bumps down to t
      - 0.22%
    * - top
      - 2%
-     - 0.74%
+     - 0.75%
      - 1.48%
    * - both, as added by ``make check-ir-sum``
      - 3%
-     - 0.93%
+     - 0.94%
      - 1.70% (11.9 mV)
 
-The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.07% of the supply unused on VDD and 1.30% on VSS within its 3% (run stc_core-09).
+The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.06% of the supply unused on VDD and 1.30% on VSS within its 3% (run stc_core-12).
 
-Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.4 mW, of which the 16 tiles draw 153.7 mW (run stc_core-09). Glitch power is not included, since the activity comes from a simulation without cell delays.
+Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.5 mW, of which the 16 tiles draw 153.7 mW (run stc_core-12). Glitch power is not included, since the activity comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -157,15 +157,15 @@ The port budgets count from the mean clock arrival at the registers of the top, 
      - TT
      - FF
    * - ``clk`` registers
-     - 559.9 ps
-     - 422.3 ps
-     - 342.7 ps
+     - 561.2 ps
+     - 423.5 ps
+     - 343.9 ps
    * - ``aclk`` registers
-     - 573.4 ps
-     - 422.5 ps
-     - 332.3 ps
+     - 572.5 ps
+     - 422.0 ps
+     - 331.9 ps
 
-These are the sign-off figures of run stc_core-09, taken over the registers on port paths (2,068 of ``clk``, 103 of ``aclk``), which lie within 36.2 ps (``clk``) and 1.8 ps (``aclk``) of their means at SS, and within 32.6 ps and 1.5 ps at FF. The ``aclk`` port registers come 13.5 ps after the ``clk`` ones at SS and 10.4 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 12.1 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
+These are the sign-off figures of run stc_core-12, taken over the registers on port paths; the ``clk`` port registers lie within 33.7 ps of their mean at SS (the port skew). The ``aclk`` port registers come 11.3 ps after the ``clk`` ones at SS and 12.0 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 9.7 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
 
 Port budgets
 ------------
@@ -395,7 +395,7 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-The top is not signed off (run stc_core-09). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
+The top is not signed off (run stc_core-12). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
 
 .. list-table::
    :header-rows: 1
@@ -403,24 +403,18 @@ The top is not signed off (run stc_core-09). Its open items, each listed with it
    * - Item
      - Figure
      - Where
-   * - setup at SS
-     - -21.7 ps on 40 of 26,814 endpoints
-     - inside the pruning unit (``candidate_sum_s3`` to ``first_mask_s4``)
-   * - hold
-     - -20.3 ps at SS, -15.4 ps at TT, -16.6 ps at FF (22, 24 and 33 endpoints)
-     - from the ``op_act`` input ports into ``u_operand_skew.act_q``
    * - slew
-     - 3 pins, the worst at 334.9 ps against 320 ps at SS
-     - inverters that drive activation links into the north row's tiles
+     - 1 pin at 322.2 ps against 320 ps at SS
+     - ``u_operand_skew.act_q[527]/D``, at the end of a 151 um wire from its operand input's buffer
    * - flat timing
-     - setup -21.7 ps at SS, hold -25.0 ps at SS and -17.2 ps at FF, top-to-tile hold -3.4 ps at FF
-     - the pruning unit, the operand inputs, and an operand register into tile (1,0)
+     - hold -2.3 ps at FF (TNS -13.7 ps)
+     - weight registers of the west band into tile (0,0), which the sign-off reads through the tile's views as passing
 
-The clock slew, port skew, ``aclk`` balance (12.1 ps), skew across both levels (42.6 ps at SS and 45.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.3 ps at FF), tile-to-tile hold (+24.7 ps at FF) and the hold-buffer share (7.18%) pass in run stc_core-09.
+Setup and hold pass in the sign-off at every corner (setup +1.7 ps at SS, hold +3.1 ps at FF). The clock slew, port skew, ``aclk`` balance (9.7 ps), skew across both levels (36.0 ps at SS and 41.4 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), tile-to-tile hold (+24.2 ps at FF) and the hold-buffer share (7.35%) pass in run stc_core-12.
 
 Parts of the layout were not checked, each for the reason given:
 
-- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 353,815 in the top in run stc_core-09) are not judged.
+- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 352,895 in the top in run stc_core-12) are not judged.
 - ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell pins and extracted no device, and the run of the top traced the tiles to their pins without looking inside.
 - ASAP7 has no antenna rules, and antennas were not checked.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.

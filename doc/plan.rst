@@ -255,7 +255,9 @@ The band trees are evened out branch by branch, and each tap is then delayed unt
 
 The balance holds to global route and not after extraction. Routed, the band trees come out faster than the tile pins, so the bands end before the tiles' registers (run stc_core-08: mean 559.7 ps, the east band earliest with a mean of 527.6 ps, against 592.2 ps), and within each band the leaf nets' means spread over 46 to 86 ps. The routed ECO therefore balances the band trees again on the extracted parasitics, leaf by leaf: each leaf net needs round((target - its registers' mean) / 24 ps) BUFx4 delay buffers, and each branch takes in front of its buffer the least that the leaves below it need, from the tap down (run stc_core-08: 182 buffers, 2 at the east tap). Leaf nets over 55 ps of clock slew at SS are split in two halves with a BUFx8 each (9 leaves). Flat timing of both levels after that ECO puts the band registers' mean at 593.4 ps and the tiles' at 591.2 ps. The leaf balance can delay an early leaf but not speed up a late one, so the south tree, which reaches the whole pruning unit, keeps its leaves 581 to 650 ps apart. The south band's tree is the longest at the tree stage, so it sets the latency of everything else. More taps along the south and east bands would shorten every path that two registers do not share.
 
-The ECO has a second round (flow/stc_core/eco_data.tcl) on the first round's extracted layout, which changes no clock net, so that its data repair reads every launch and capture latency as extracted. The input ports' hold delay is placed at the clock tree and at global route against band trees timed on placement estimates, which the balance moves afterwards: in run stc_core-08 ``op_act[154]`` kept five hold buffers and +151.1 ps of hold slack at FF and missed setup by 76.4 ps. The round walks each input's buffer chain and removes hold buffers while the port's hold slack at FF, less each buffer's delay read on the extracted layout, stays above 15 ps (flow/stc_core/input_trim.tcl). In run stc_core-09 it removed 1,582 buffers and the inputs' setup misses went. Routing every data net again, as both rounds do, then moves the slack of paths that the round leaves alone, by 35.2 ps of hold at FF on ``op_act[479]`` in that run (27.9 ps on its data wires, 8.1 ps on its capture clock). Larger margins did not hold it (run stc_core-10); a route that keeps the untouched nets' wires is the open step.
+The ECO has a second round (flow/stc_core/eco_data.tcl) on the first round's extracted layout, which changes no clock net, so that its data repair reads every launch and capture latency as extracted. The input ports' hold delay is placed at the clock tree and at global route against band trees timed on placement estimates, which the balance moves afterwards: in run stc_core-08 ``op_act[154]`` kept five hold buffers and +151.1 ps of hold slack at FF and missed setup by 76.4 ps. The round walks each input's buffer chain and removes hold buffers while the port's hold slack at FF, less each buffer's delay read on the extracted layout, stays above 15 ps (flow/stc_core/input_trim.tcl). In run stc_core-09 it removed 1,582 buffers and the inputs' setup misses went. Routing every data net again, as both rounds do, then moves the slack of paths that the round leaves alone, by 35.2 ps of hold at FF on ``op_act[479]`` in that run (27.9 ps on its data wires, 8.1 ps on its capture clock). Larger margins did not hold it (run stc_core-10).
+
+Each round therefore routes the nets that it did not touch inside their old global-route guides (flow/stc_core/eco_close.tcl). The guides stay in the database after detailed routing. The closing finds the touched nets (those of new, resized or moved cells, and those whose pins changed, such as a removed buffer's input net), saves the guides of all others, takes up every signal wire but those of the untouched clock nets, routes the whole top globally for the touched nets' guides and puts the saved guides back before the detailed route. Keeping the untouched nets' wires as well would leave them as they were, but that route stopped with DRT-1231 in three of four attempts (runs stc_core-06 and -07). In run stc_core-11, 1,230 of 64,280 untouched nets changed their extracted capacitance by more than 0.5 fF in the second round (at most 13.2 fF), against 4,525 nets, touched ones included, and 35.5 fF in run stc_core-09 (``make report-eco-moved``, scripts/eco_moved.py), and the sign-off's misses fell from -21.7 ps of setup, -20.3/-15.4/-16.6 ps of hold and 3 slew pins to -11.7 ps of setup, -3.5 ps of hold at SS alone and one slew pin. Routed again inside its guides, a net with many loads still moves its per-load delays: the worst setup path of run stc_core-11 lost 5.6 ps on a 19-load net whose capacitance changed by under 0.5 fF. A third round (flow/stc_core/eco_last.tcl) repairs what the second round's route left, with no trim and no clock change, on a few dozen cells.
 
 Sizes
 -----

@@ -156,3 +156,23 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 8,213 of its own
      - 9f9c099
+   * - :doc:`stc_core-11-guides`
+     - stc_core
+     - both ECO rounds again, untouched nets in their old guides, final, GDS, sign-off stopped before DRC
+     - -11.7
+     - -28
+     - -3.5 (SS)
+     - 0
+     - -
+     - -
+     - 51ac670
+   * - :doc:`stc_core-12-last`
+     - stc_core
+     - third ECO round on run stc_core-11, final, GDS, sign-off
+     - +1.7
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,898 of its own
+     - 51ac670

@@ -246,8 +246,10 @@ if {[array exists ::clock_arrival::chosen]} {
 }
 
 # SPOILED CLOCK
-# The wires into one tile's clock pin are given 300 ps more delay, past both
-# skew limits and the setup and hold margins of its hops. OpenSTA here has no
+# The wires into one tile's clock pin are given 500 ps more delay, past both
+# skew limits and the setup and hold margins of its hops. With 300 ps, and the
+# same tile's parasitics left out, the tile-to-tile setup of run stc_core-12
+# (285.5 ps of slack at SS) no longer failed. OpenSTA here has no
 # set_annotated_delay, so the arcs are set directly.
 if {"clock" in $spoil} {
   set late [dict get $tiles 1,1]
@@ -261,13 +263,13 @@ if {"clock" in $spoil} {
     while {[$edges has_next]} {
       set edge [$edges next]
       foreach arc [$edge timing_arcs] {
-        sta::set_arc_delay $edge $arc $scene all [expr {[$edge arc_delay $arc $scene max] + 300e-12}]
+        sta::set_arc_delay $edge $arc $scene all [expr {[$edge arc_delay $arc $scene max] + 500e-12}]
         incr delayed
       }
     }
     $edges finish
   }
-  puts "spoiled: $delayed wire arcs into the clock of $late delayed by 300 ps"
+  puts "spoiled: $delayed wire arcs into the clock of $late delayed by 500 ps"
 }
 
 # WHOLE CORE
