@@ -1,12 +1,30 @@
 # ROUTED ECO: CLOSING
-# Shared by both rounds. Legalizes what the round placed or resized, routes the
-# top again, the untouched nets inside their old guides, and writes 5_route.odb and 5_route.sdc of the round's variant.
+# Shared by the three rounds. Legalizes what the round placed or resized,
+# routes the top again, the untouched nets inside their old guides, and writes
+# 5_route.odb and 5_route.sdc of the round's variant.
+# A round that sets keep_wires (the third) keeps the wires of every untouched
+# net, signal nets too, so that the router lays out only the touched nets and
+# the untouched paths keep the parasitics that the round read. Such a round
+# also counts a cell whose flavour alone changed as untouched: the flavours of
+# a cell share their layout but for the implant layers, so its wires still
+# fit. The router's DRT-1231 on an untouched pin is handled at the route below.
+if {![info exists keep_wires]} {
+  set keep_wires 0
+}
+proc footprint {master} {
+  if {$::keep_wires} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} master
+  }
+  return $master
+}
+
 # Only new and resized cells move: the others are locked while the placer
 # legalizes.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -21,8 +39,14 @@ check_placement -verbose
 # What the ECO touched: new, resized or moved instances and their nets.
 set after [instance_state]
 set touched {}
+set swapped 0
 dict for {name state} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $state 1 end]
+        && [footprint [lindex [dict get $before $name] 0]] eq [footprint [lindex $state 0]]} {
+      incr swapped
+      continue
+    }
     lappend touched $name
   }
 }
@@ -50,6 +74,9 @@ dict for {name state} $before {
   }
 }
 utl::info FLW 980 "ECO: [llength $touched] instances new, resized or moved, $removed removed; [dict size $nets] nets touched."
+if {$keep_wires} {
+  utl::info FLW 914 "ECO: $swapped instances changed flavour only, and their nets keep their wires."
+}
 # The touched nets, for the comparison of the parasitics before and after
 # the round (scripts/eco_moved.py).
 set handle [open $::env(REPORTS_DIR)/6_eco_touched_nets.txt w]
@@ -92,14 +119,14 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  if {$untouched && [$net getSigType] eq "CLOCK"} {
+  if {$untouched && ($keep_wires || [$net getSigType] eq "CLOCK")} {
     incr kept
     continue
   }
   odb::dbWire_destroy $wire
   incr rewired
 }
-utl::info FLW 984 "ECO: wires of $rewired signal nets taken up; $kept untouched clock nets keep theirs; [dict size $guides] untouched nets keep their guides."
+utl::info FLW 984 "ECO: wires of $rewired signal nets taken up; $kept untouched [expr {$keep_wires ? {} : {clock }}]nets keep theirs; [dict size $guides] untouched nets keep their guides."
 
 # The global route, with the global-route stage's arguments and layer
 # adjustment. The incremental global route that the ECO kept open before,
@@ -126,8 +153,33 @@ utl::info FLW 977 "ECO: $restored guides of [dict size $guides] untouched nets r
 write_db $target_dir/5_eco_placed.odb
 
 # ROUTE
+# With untouched wires kept, the router can stop with DRT-1231 (a pin without
+# access point) on a pin of an untouched cell. Each time, the signal nets of
+# that cell lose their wires and the route starts again, at most 8 times.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+set attempts 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]} {
+  if {!$keep_wires || [incr attempts] > 8
+      || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set pin [string map {\\ {}} $pin]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance for the pin named by the router: $message"
+  }
+  set taken {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      lappend taken [$net getName]
+    }
+  }
+  utl::warn FLW 999 "ECO: route attempt $attempts stopped at $pin without access point; wires of [llength $taken] nets taken up ([join $taken {, }]), route again."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -5,21 +5,153 @@
 # endpoints in the pruning unit (-11.7 ps), one hold endpoint at SS (-3.5 ps,
 # op_act[490]) and one pin 2.2 ps over the slew limit
 # (u_operand_skew.act_q[527]/D, whose untouched input wire came out 3.1 fF
-# longer). Every net that this round does not touch keeps its guides again
-# (eco_close.tcl).
+# longer).
+#
+# Every net that this round does not touch keeps its guides and its wires
+# (keep_wires, eco_close.tcl), and setup is repaired by threshold-voltage swaps
+# alone, which change no pin shape, so that their nets keep their wires too.
+# Two runs of this round show why:
+# - run stc_core-13 kept only the guides. The route of untouched pruning-unit
+#   nets inside them moved stage-3 setup paths by about 25 ps (-25.1 ps at SS
+#   on u_prune.candidate_carry_s3, where the round had read +10 ps).
+# - run stc_core-14 kept the wires of untouched nets, but the repair's sizing
+#   and pin swaps touched the 19-load net of place11546 through one of its
+#   loads, and its new route put 37 ps more wire delay ahead of _59239_ on the
+#   same path (-31.9 ps at SS). The repair had timed that net on a placement
+#   estimate once a load changed.
 #
 # Reads the final database of the eco2 variant and writes 5_route.odb and
 # 5_route.sdc of the eco3 variant, from which the flow's final stage and GDS
 # run again.
 source flow/stc_core/eco_open.tcl
 
-# REPAIR
-# Setup to 10 ps: the second round read +8.2 ps after its repair and its route
-# gave -11.7 ps, on a path whose nets it did not change (the 19-load net
-# net11663 came out 5.6 ps slower inside its old guides).
+# SETUP BY THRESHOLD-VOLTAGE SWAPS
+# The cells of each flavour share their layout but for the implant layers, so
+# a swap leaves every wire in place and eco_close.tcl treats the swapped cells'
+# nets as untouched. Each pass takes every path to an endpoint with less than
+# 10 ps of setup slack and moves each logic cell on it one flavour faster (R to
+# L, L to SL); flip-flops and clock cells keep theirs. The resizer times a
+# swapped cell's nets on a placement estimate, so after each pass the
+# extracted parasitics are read again, and the next pass times the wires that
+# the layout keeps. At most 4 passes. No net is split or joined before the
+# passes end, so that every net still matches its extracted parasitics.
+# repair_timing with only its swap move (-sequence vt_swap), run ahead of any
+# other repair in the session, stopped with a segmentation fault in the
+# global router's net callback on its first swap.
+proc read_extracted {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::source_dir/6_final.spef
+  }
+}
+proc faster_flavour {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set vt_swaps 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  if {$wns >= 10.0} break
+  set cells [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 10.0]
+  foreach end $ends {
+    # The path, listed from its end, runs from the clock source through the
+    # tree to the launching flip-flop: only the cells after that flip-flop
+    # are taken, and none that is marked dont_touch.
+    set launched 0
+    foreach pin [lreverse [[$end path] pins]] {
+      # Ports have no cell.
+      if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} continue
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_property $cell ref_name]
+      if {[dict exists $registers [get_full_name $cell]]} {
+        set launched 1
+        continue
+      }
+      if {$launched && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        dict set cells [get_full_name $cell] $lib_cell
+      }
+    }
+  }
+  set swapped 0
+  dict for {name lib_cell} $cells {
+    set faster [faster_flavour $lib_cell]
+    if {$faster eq "" || ![llength [get_lib_cells -quiet */$faster]]} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+    incr swapped
+  }
+  incr vt_swaps $swapped
+  read_extracted
+  set after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  utl::info FLW 978 [format "ECO: setup pass %d: %d endpoints under 10 ps, %d cells one flavour faster; WNS %.1f to %.1f ps at SS on the extracted wires." \
+    $pass [llength $ends] $swapped $wns $after]
+  if {$swapped == 0} break
+}
+
+# SLEW AND HOLD
+# These insert buffers, so the nets that they split are rerouted. Slew is
+# repaired with 20% margin on slew and capacitance.
 source flow/stc_core/hold_padding.tcl
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
+
+# LONG WIRES OVER THE SLEW LIMIT
+# repair_design leaves some load pins over the limit on the extracted
+# parasitics: in run stc_core-12, u_operand_skew.act_q[527]/D read 322.2 ps
+# before and after it, at the end of net6985, 151 um of wire from the
+# BUFx12f input buffer of op_act[527]. Each load pin still over its limit gets
+# a buffer of its own halfway along the line from its net's driver.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_buffers 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    utl::warn FLW 979 "ECO: $name at $slew ps of slew is not a load pin, and keeps it."
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 979 "ECO: $name at $slew ps of slew has no single driving pin, and keeps it."
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x0 y0
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x1 y1
+  set buffer_name eco_slew_[incr slew_buffers]
+  insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name $buffer_name -net_name eco_slew
+  # The new buffer, whose name insert_buffer may number, now drives the pin.
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  [sta::sta_to_db_inst $buffer] setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  utl::info FLW 998 "ECO: $name at $slew ps of slew: [get_full_name $buffer] halfway from [get_full_name $driver]."
+}
+
+# HOLD AT THE TILES' INPUTS
+# The tile's fast view reads hold at its data inputs better than flat timing
+# of both levels does: on run stc_core-12, over the 588 top-to-tile endpoints
+# within 15 ps in flat timing at FF, by 5.8 ps on average and by at most
+# 7.2 ps, so 21 of them missed by up to 2.3 ps flat while the views passed
+# them. Until the views agree, this round's hold repair gives the checks at
+# the tiles' clock pins 12 ps of hold uncertainty, the SDC's 8 and 4 more, so
+# that with the repair's margin they keep 9 ps in the views. The sign-off
+# constraints stay as they are.
+set tile_clock_pins [get_pins -hierarchical *u_tile/clk]
+if {[llength $tile_clock_pins] != 16} {
+  error "ECO: [llength $tile_clock_pins] tile clock pins found, not 16"
+}
+set_clock_uncertainty -hold 12 $tile_clock_pins
 repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
 
+set keep_wires 1
 source flow/stc_core/eco_close.tcl

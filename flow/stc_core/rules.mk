@@ -148,9 +148,11 @@ endef
 # data paths again (eco_data.tcl).
 #
 # A third round repairs what the second round's route left short, on its
-# extracted layout (eco_last.tcl), with no trim and no clock change. Its layout
-# is the top's last, which the sign-off, the routed checks and the hand-off
-# read.
+# extracted layout (eco_last.tcl), with no trim and no clock change: setup by
+# threshold-voltage swaps alone, then slew and hold. It keeps the wires of
+# every net that it does not touch, and a swapped cell's nets count as
+# untouched. Its layout is the top's last, which the sign-off, the routed
+# checks and the hand-off read.
 STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco3
 .PHONY: stc_core-eco1 stc_core-eco2 stc_core-eco
 stc_core-eco1: stc_core-final
