@@ -176,3 +176,43 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,898 of its own
      - 51ac670
+   * - :doc:`stc_core-13-slew`
+     - stc_core
+     - third ECO round with a slew buffer, final, GDS, sign-off ended during DRC
+     - -25.1
+     - -71
+     - -1.6 (SS)
+     - 0
+     - -
+     - -
+     - 51ac670 and the slew buffer
+   * - :doc:`stc_core-14-wires`
+     - stc_core
+     - third ECO round keeping untouched wires, final, GDS (flow's timing, no sign-off)
+     - -31.9
+     - -111
+     - +2.5 (FF)
+     - 0
+     - -
+     - -
+     - d2cc3b9 without the swap passes
+   * - :doc:`stc_core-15-swaps`
+     - stc_core
+     - third ECO round, setup by flavour swaps on kept wires, final, GDS, sign-off
+     - +11.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,910 of its own
+     - d2cc3b9
+   * - :doc:`stc_core-16-ports`
+     - stc_core
+     - run stc_core-15's round with hold buffers on input paths, final, GDS (flow's timing, no sign-off)
+     - +11.0
+     - 0
+     - -6.4 (FF)
+     - 0
+     - -
+     - -
+     - d2cc3b9 and the port step
