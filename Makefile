@@ -117,11 +117,16 @@ signoff-tile: stc_tile-final-views
 signoff-core: stc_core-eco signoff-tile
 	signoff run signoff/stc_core.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/stc_core-full
 
+# Every step runs even after a failure, and the target fails at the end if
+# any step failed, so that a failing own check fails `make signoff` too.
 signoff: ci-dirs
-	-$(MAKE) signoff-core
-	-$(MAKE) -k check-floorplan-tile-routed check-floorplan-core-routed check-cells-routed check-scan-core check-xprop
-	-$(MAKE) -k check-flat-timing check-ir-sum report-eco-moved
-	$(MAKE) signoff-verdict
+	@status=0; \
+	$(MAKE) signoff-core || status=1; \
+	$(MAKE) -k check-floorplan-tile-routed check-floorplan-core-routed check-cells-routed check-scan-core check-xprop || status=1; \
+	$(MAKE) -k check-flat-timing check-ir-sum report-eco-moved || status=1; \
+	$(MAKE) signoff-verdict || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed (see above)"; fi; \
+	exit $$status
 
 # The verdict of each level's run.
 .PHONY: signoff-verdict

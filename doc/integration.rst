@@ -115,16 +115,16 @@ The static drop budget is 3% of the supply on each net, from the bumps down to t
      - 0.22%
    * - top
      - 2%
-     - 0.75%
+     - 0.74%
      - 1.48%
    * - both, as added by ``make check-ir-sum``
      - 3%
      - 0.94%
      - 1.70% (11.9 mV)
 
-The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.06% of the supply unused on VDD and 1.30% on VSS within its 3% (run stc_core-12).
+The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.06% of the supply unused on VDD and 1.30% on VSS within its 3% (run stc_core-15 and the release run).
 
-Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.5 mW, of which the 16 tiles draw 153.7 mW (run stc_core-12). Glitch power is not included, since the activity comes from a simulation without cell delays.
+Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.5 mW, of which the 16 tiles draw 153.7 mW (run stc_core-15 and the release run). Glitch power is not included, since the activity comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -157,15 +157,15 @@ The port budgets count from the mean clock arrival at the registers of the top, 
      - TT
      - FF
    * - ``clk`` registers
-     - 561.2 ps
+     - 561.3 ps
      - 423.5 ps
-     - 343.9 ps
+     - 344.0 ps
    * - ``aclk`` registers
      - 572.5 ps
-     - 422.0 ps
+     - 421.9 ps
      - 331.9 ps
 
-These are the sign-off figures of run stc_core-12, taken over the registers on port paths; the ``clk`` port registers lie within 33.7 ps of their mean at SS (the port skew). The ``aclk`` port registers come 11.3 ps after the ``clk`` ones at SS and 12.0 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 9.7 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
+These are the sign-off figures of run stc_core-15 and of the release run, taken over the registers on port paths; the ``clk`` port registers lie within 33.7 ps of their mean at SS (the port skew). The ``aclk`` port registers come 11.2 ps after the ``clk`` ones at SS and 12.1 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 9.6 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
 
 Port budgets
 ------------
@@ -325,7 +325,7 @@ Two checks compare the hand-off views with the layouts. Each also runs once on a
 
 The timing check allows 5 ps between the two, because the routed ECO repairs hold against the Liberty views with 5 ps of margin. A view that errs by more can hide a hold miss from the sign-off of the top.
 
-On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. The Liberty views do not agree with flat timing to 5 ps. The largest differences are below (Liberty view minus flat, a positive figure being optimistic). On run stc_core-08, with the same tile views and the tile pins on final drivers of their own, the check gives 69.5 ps at SS (``a_in_data[94]`` of tile (0,3)) and 38.0 ps at FF (``w_out_data[108]`` of tile (3,1)); the tables in this section are those of run stc_core-04.
+On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. The Liberty views do not agree with flat timing to 5 ps. The largest differences are below (Liberty view minus flat, a positive figure being optimistic). On run stc_core-08, with the same tile views and the tile pins on final drivers of their own, the check gives 69.5 ps at SS (``a_in_data[94]`` of tile (0,3)) and 38.0 ps at FF (``w_out_data[108]`` of tile (3,1)), and on the release run's layout (runs/release-1.0.rst) 69.6 and 38.1 ps at the same pins, with the abstract passing; the tables in this section are those of run stc_core-04. On the release run's layout, the worst slack of each group at FF reads, through the views and flat: band to tile hold +5.4 and +0.1 ps, tile to band hold +13.9 and +10.2 ps, tile to tile hold +33.3 and +24.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -390,12 +390,12 @@ Until the views agree, timing across the tile boundary must be signed off flat (
 Netlist simulation
 ------------------
 
-The sign-off command's gate-level simulation runs every run of the bench on each level's routed netlist, from three random starts and from all ones, with cells taken from Liberty and no delays. At the top it simulates the routed top netlist with the tiles as their RTL, and at the tile the routed tile netlist in all 16 places inside the top's RTL. The sustained workload (``test=workload``) gave ``FIGURE dense_macs_per_cycle 1024`` in all four starts at both levels, in the sign-off runs of stc_tile-04 and of stc_core-04 after its ECO. That is the stated 1,024 dense MACs per cycle, and 1.23 dense TMAC/s once the clock meets 1.2 GHz. No run has simulated both routed netlists together.
+The sign-off command's gate-level simulation runs every run of the bench on each level's routed netlist, from three random starts and from all ones, with cells taken from Liberty and no delays. At the top it simulates the routed top netlist with the tiles as their RTL, and at the tile the routed tile netlist in all 16 places inside the top's RTL. The sustained workload (``test=workload``) gave ``FIGURE dense_macs_per_cycle 1024`` in all four starts at both levels, in the sign-off runs of stc_tile-04 and of stc_core-04 after its ECO, and again in both sign-off runs of the release run (runs/release-1.0.rst: gatesim/final/run.test=workload.*.log of each level, 1024 in all eight). That is the stated 1,024 dense MACs per cycle, and 1.23 dense TMAC/s once the clock meets 1.2 GHz. No run has simulated both routed netlists together.
 
 Open items and what was not checked
 -----------------------------------
 
-The top is not signed off (run stc_core-12). Its open items, each listed with its figure in the pending list of the sign-off configuration, are these:
+Both levels pass the sign-off command in the release run, one ``make signoff`` from a clean checkout at commit c820bc9 (runs/release-1.0.rst), whose layouts are those of runs stc_tile-04 and stc_core-15; but the design is not signed off as a whole, since two of the project's own checks fail. The open items, each listed with its figure in the pending list of the sign-off configuration, are these:
 
 .. list-table::
    :header-rows: 1
@@ -403,18 +403,18 @@ The top is not signed off (run stc_core-12). Its open items, each listed with it
    * - Item
      - Figure
      - Where
-   * - slew
-     - 1 pin at 322.2 ps against 320 ps at SS
-     - ``u_operand_skew.act_q[527]/D``, at the end of a 151 um wire from its operand input's buffer
    * - flat timing
-     - hold -2.3 ps at FF (TNS -13.7 ps)
-     - weight registers of the west band into tile (0,0), which the sign-off reads through the tile's views as passing
+     - hold -0.5 ps at SS
+     - the input path ``op_act[336]`` to ``u_operand_skew.act_q[336]``, which the sign-off reads at +5.4 ps. Flat timing counts the port budgets from the register nearest the mean clock arrival over the registers of both levels, 5.9 ps earlier at SS than the one nearest the mean over the top's registers, from which the budgets in this note count
+   * - tile views
+     - up to 69.6 ps at SS and 38.1 ps at FF against flat timing at the tile's pins (release run; 69.5 and 38.0 ps in run stc_core-08)
+     - the tile's Liberty views; the top's last ECO round repairs hold at the tiles' inputs with 4 ps more uncertainty for them, and boundary timing is judged flat
 
-Setup and hold pass in the sign-off at every corner (setup +1.7 ps at SS, hold +3.1 ps at FF). The clock slew, port skew, ``aclk`` balance (9.7 ps), skew across both levels (36.0 ps at SS and 41.4 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), tile-to-tile hold (+24.2 ps at FF) and the hold-buffer share (7.35%) pass in run stc_core-12.
+Setup and hold pass in the sign-off at every corner (setup +11.0 ps at SS, hold +4.7 ps at FF), and no pin is over the slew limit. The clock slew, port skew, ``aclk`` balance (9.6 ps), skew across both levels (34.9 ps at SS and 41.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), flat timing at FF (top-to-tile hold +0.2 ps, tile-to-tile hold +24.3 ps) and the hold-buffer share (7.48%) pass in run stc_core-15 and in the release run.
 
 Parts of the layout were not checked, each for the reason given:
 
-- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 352,895 in the top in run stc_core-12) are not judged.
+- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 352,768 in the top in run stc_core-15) are not judged.
 - ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell pins and extracted no device, and the run of the top traced the tiles to their pins without looking inside.
 - ASAP7 has no antenna rules, and antennas were not checked.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.

@@ -216,3 +216,23 @@ Every run that decided something has a record beside this table. Timing is at th
      - -
      - -
      - d2cc3b9 and the port step
+   * - :doc:`release-1.0`
+     - stc_tile
+     - one ``make signoff`` from a clean clone: tile to GDS, sign-off (SIGNOFF PASS, also with ``--release``)
+     - +4.5
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 2,630.9
+     - c820bc9
+   * - :doc:`release-1.0`
+     - stc_core
+     - the same command: top to GDS with three ECO rounds, sign-off (SIGNOFF PASS), own checks (flat hold -0.5 ps at SS)
+     - +11.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,910 of its own
+     - c820bc9
