@@ -137,6 +137,45 @@ foreach line [split $slew_report \n] {
   utl::info FLW 998 "ECO: $name at $slew ps of slew: [get_full_name $buffer] halfway from [get_full_name $driver]."
 }
 
+# HOLD AT THE INPUT PORTS
+# Flat timing of both levels counts the port budgets from the mean clock
+# arrival over the registers of both levels, which at SS lies 5.9 ps ahead of
+# the mean over the top's own registers that this SDC uses (release run:
+# op_act[336] +5.4 ps here, -0.5 ps flat). Every input path within 8 ps more
+# than the hold margin at SS therefore gets a BUFx2 between its port and the
+# port's buffer. Only the two short nets at the port are routed again. A
+# buffer beside the register (run stc_core-16) split the long input net
+# instead, and its new route lost more delay than the buffer added.
+set port_hold_target [expr {$::env(STC_CORE_HOLD_MARGIN) + 8.0}]
+set port_ends {}
+foreach end [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -corner slow \
+               -group_path_count 100 -endpoint_path_count 1 -slack_max $port_hold_target] {
+  set pins [lreverse [[$end path] pins]]
+  lappend port_ends [list [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]] [get_property $end slack]]
+}
+set port_buffers 0
+foreach port_end $port_ends {
+  lassign $port_end port endpoint slack
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -corner slow] 0] slack]
+  set loads [get_pins -quiet -of_objects [get_nets $port] -filter "direction==input"]
+  if {$setup < 50.0 || [llength $loads] != 1} {
+    utl::warn FLW 917 [format "ECO: input %s at %.1f ps of hold at SS keeps its path (%d loads, %.1f ps of setup)." \
+      $port $slack [llength $loads] $setup]
+    continue
+  }
+  set port_buffer [get_cells -of_objects $loads]
+  lassign [[sta::sta_to_db_inst $port_buffer] getLocation] x y
+  insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name eco_port_hold -net_name eco_port_net
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $loads] -filter "direction==output"]]
+  [sta::sta_to_db_inst $buffer] setLocation $x $y
+  incr port_buffers
+  set after [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -corner slow] 0] slack]
+  utl::info FLW 918 [format "ECO: input %s at %.1f ps of hold at SS: %s ahead of %s, %.1f ps after." \
+    $port $slack [get_full_name $buffer] [get_full_name $port_buffer] $after]
+}
+utl::info FLW 919 "ECO: $port_buffers input paths under $port_hold_target ps of hold at SS got a buffer at the port."
+
 # HOLD AT THE TILES' INPUTS
 # The tile's fast view reads hold at its data inputs better than flat timing
 # of both levels does: on run stc_core-12, over the 588 top-to-tile endpoints
