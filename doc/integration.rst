@@ -395,7 +395,7 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-Both levels pass the sign-off command in the release run, one ``make signoff`` from a clean checkout at commit c820bc9 (runs/release-1.0.rst), whose layouts are those of runs stc_tile-04 and stc_core-15; but the design is not signed off as a whole, since two of the project's own checks fail. The open items, each listed with its figure in the pending list of the sign-off configuration, are these:
+Both levels pass the sign-off command in the release run, one ``make signoff`` from a clean checkout at commit c820bc9 (runs/release-1.0.rst), whose layouts are those of runs stc_tile-04 and stc_core-15. Run stc_core-17 (runs/stc_core-17-ports.rst) adds buffers at ten input ports in the third ECO round and passes the sign-off command at both levels and every own check of ``make signoff``, flat timing included. It was rebuilt from the release run's stages and not from a clean checkout. The design is not signed off as a whole, since one of the project's own checks fails. The open item is listed with its figure in the pending list of the sign-off configuration:
 
 .. list-table::
    :header-rows: 1
@@ -403,14 +403,11 @@ Both levels pass the sign-off command in the release run, one ``make signoff`` f
    * - Item
      - Figure
      - Where
-   * - flat timing
-     - hold -0.5 ps at SS
-     - the input path ``op_act[336]`` to ``u_operand_skew.act_q[336]``, which the sign-off reads at +5.4 ps. Flat timing counts the port budgets from the register nearest the mean clock arrival over the registers of both levels, 5.9 ps earlier at SS than the one nearest the mean over the top's registers, from which the budgets in this note count
    * - tile views
-     - up to 69.6 ps at SS and 38.1 ps at FF against flat timing at the tile's pins (release run; 69.5 and 38.0 ps in run stc_core-08)
+     - up to 69.6 ps at SS and 38.1 ps at FF against flat timing at the tile's pins (release run and run stc_core-17; 69.5 and 38.0 ps in run stc_core-08)
      - the tile's Liberty views; the top's last ECO round repairs hold at the tiles' inputs with 4 ps more uncertainty for them, and boundary timing is judged flat
 
-Setup and hold pass in the sign-off at every corner (setup +11.0 ps at SS, hold +4.7 ps at FF), and no pin is over the slew limit. The clock slew, port skew, ``aclk`` balance (9.6 ps), skew across both levels (34.9 ps at SS and 41.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), flat timing at FF (top-to-tile hold +0.2 ps, tile-to-tile hold +24.3 ps) and the hold-buffer share (7.48%) pass in run stc_core-15 and in the release run.
+Setup and hold pass in the sign-off at every corner (setup +11.0 ps at SS, hold +6.8 ps at SS and +4.7 ps at FF in run stc_core-17), and no pin is over the slew limit. The clock slew, port skew, ``aclk`` balance (9.6 ps), skew across both levels (34.9 ps at SS and 41.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), flat timing (hold +6.8 ps at SS; at FF top-to-tile hold +0.1 ps, tile-to-tile hold +24.3 ps) and the hold-buffer share (7.48%) pass in run stc_core-17. Flat hold at SS missed by 0.5 ps in the release run, on the input path ``op_act[336]``, whose port budget flat timing counts from a reference 5.9 ps earlier at SS than the one that this note gives.
 
 Parts of the layout were not checked, each for the reason given:
 

@@ -236,3 +236,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,910 of its own
      - c820bc9
+   * - :doc:`stc_core-17-ports`
+     - stc_core
+     - third ECO round with buffers at ten input ports, final, GDS, sign-off (SIGNOFF PASS at both levels), own checks (all of ``make signoff`` pass; flat hold +6.8 ps at SS)
+     - +11.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,910 of its own
+     - fbf7a4e
