@@ -246,3 +246,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,910 of its own
      - fbf7a4e
+   * - :doc:`stc_core-18-wires`
+     - stc_core
+     - first ECO round with untouched wires kept: stopped in its third route attempt, each stopped by DRT-1231 on a new scan input (trial, not in the flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3f32156 and the trial line

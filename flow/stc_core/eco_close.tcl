@@ -97,7 +97,8 @@ close $handle
 # again inside its guides. Keeping the wires of all untouched nets stopped
 # the router with DRT-1231 (a pin without access point) on pins of untouched
 # cells in three of four attempts (run stc_core-06 twice, run stc_core-07's
-# second attempt, on u_result_stage.g_row[1].u_convert.fine_shift[0]/D).
+# second attempt, on u_result_stage.g_row[1].u_convert.fine_shift[0]/D),
+# and in each route attempt of run stc_core-18's first round.
 set guides [dict create]
 set rewired 0
 set kept 0
@@ -155,18 +156,33 @@ write_db $target_dir/5_eco_placed.odb
 # ROUTE
 # With untouched wires kept, the router can stop with DRT-1231 (a pin without
 # access point) on a pin of an untouched cell. Each time, the signal nets of
-# that cell lose their wires and the route starts again, at most 8 times.
+# that cell lose their wires and the route starts again, at most 8 times. The
+# error that the router raises holds only its code, so the pin is read from
+# the round's log.
 set_thread_count $::env(NUM_CORES)
 set attempts 0
+set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]} {
-  if {!$keep_wires || [incr attempts] > 8
-      || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  if {!$keep_wires || [incr attempts] > 8 || ![string match *DRT-1231* $message]} {
     error $message
   }
-  set pin [string map {\\ {}} $pin]
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  # The log reaches its file through a pipe.
+  after 5000
+  set handle [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $pins]} {
+    error "ECO: the router stopped with $message, and $route_log names no pin without access point"
+  }
+  # The database keeps the escapes of bracketed names, and the log may not.
+  set pin [lindex $pins end]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "ECO: no instance for the pin named by the router: $message"
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: the router stopped with $message at $pin, whose instance is not found"
   }
   set taken {}
   foreach iterm [$inst getITerms] {
