@@ -18,7 +18,8 @@ STC_TILE_FLOORPLAN_HOOKS := $(addprefix flow/stc_tile/,floorplan.tcl scan_swap.t
 STC_TILE_GP_HOOKS := $(addprefix flow/stc_tile/,global_place.tcl scan_stitch.tcl checks.tcl)
 STC_TILE_PLACE_HOOKS := flow/stc_tile/detail_place.tcl
 STC_TILE_CTS_HOOKS := $(addprefix flow/stc_tile/,clock_wires.tcl clock_tree.tcl reports.tcl)
-STC_TILE_VIEW_INPUTS := constraints/stc_tile/views.sdc flow/stc_tile/views.tcl
+STC_TILE_VIEW_INPUTS := constraints/stc_tile/views.sdc flow/stc_tile/views.tcl constraints/stc_tile/view_tables.sdc \
+  flow/stc_tile/view_tables.tcl flow/stc_tile/view_tables.py flow/stc_tile/view_design.tcl
 
 .PHONY: stc_tile-synth stc_tile-floorplan stc_tile-gp stc_tile-place stc_tile-views
 .PHONY: stc_tile-cts stc_tile-grt stc_tile-route stc_tile-final stc_tile-final-views
@@ -49,17 +50,26 @@ stc_tile-place: stc_tile-gp
 	  $(STC_TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Abstract and timing views for the top, one corner in each session: $(1)
-# stage, $(2) the stage that they are written from, $(3) folder.
+# stage, $(2) the stage that they are written from, $(3) folder. Each corner's
+# model from write_timing_model gets its checks and clock-to-output arcs from
+# the tables of flow/stc_tile/view_tables.tcl, a session for the inputs and
+# one for each load.
+STC_TILE_VIEW_PARTS := inputs load1.44 load2.88 load5.76 load11.52 load23.04 load46.08 load92.16
 define stc_tile_views
 	@$(STC_TILE_STAGE) $(1) $(2) \
 	  "$(STC_TILE_COMMON) $(STC_TILE_VIEW_INPUTS)" \
 	  "$(3)/stc_tile.lef $(3)/stc_tile_slow.lib $(3)/stc_tile_typical.lib $(3)/stc_tile_fast.lib" \
-	  bash -c '$(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_slow \
-	      STC_TILE_VIEW_CORNER=slow STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3) \
-	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_typical \
-	      STC_TILE_VIEW_CORNER=typical STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3) \
-	    && $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_fast \
-	      STC_TILE_VIEW_CORNER=fast STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3)'
+	  bash -c 'set -e; rm -rf $(3)/tables; \
+	    for corner in slow typical fast; do \
+	      $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/views.tcl RUN_LOG_NAME_STEM=$(1)_$$corner \
+	        STC_TILE_VIEW_CORNER=$$corner STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3); \
+	      for part in $(STC_TILE_VIEW_PARTS); do \
+	        $(STC_TILE_ORFS) run RUN_SCRIPT=flow/stc_tile/view_tables.tcl RUN_LOG_NAME_STEM=$(1)_$${corner}_$$part \
+	          STC_TILE_VIEW_CORNER=$$corner STC_TILE_VIEW_SOURCE=$(2) STC_TILE_VIEWS=$(3) STC_TILE_VIEW_PART=$$part; \
+	      done; \
+	      python3 flow/stc_tile/view_tables.py $(3)/stc_tile_$${corner}_model.lib $(3)/stc_tile_$$corner.lib \
+	        $(3)/tables/stc_tile_$${corner}_*.txt; \
+	    done'
 endef
 
 stc_tile-views: stc_tile-place

@@ -1,31 +1,15 @@
 # TIMING AND ABSTRACT VIEWS
-# Only one corner is loaded in a session. With several, the fast view gets the
-# slow corner's clock-to-output and hides hold misses at the top.
 set corner $::env(STC_TILE_VIEW_CORNER)
 set folder $::env(STC_TILE_VIEWS)
+set source $::env(STC_TILE_VIEW_SOURCE)
 file mkdir $folder
 
-source $::env(PLATFORM_TCL)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
+source flow/stc_tile/view_design.tcl
+stc_tile_view_design $corner $source constraints/stc_tile/views.sdc
 
-# The placed views have ideal clocks. The routed views carry the tree, so their
-# arcs include its insertion delay, and read the extracted parasitics.
-set source $::env(STC_TILE_VIEW_SOURCE)
-if {$source eq "final"} {
-  read_db $::env(RESULTS_DIR)/6_final.odb
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-  set ::clock_tree_built 1
-  read_sdc constraints/stc_tile/views.sdc
-} else {
-  read_db $::env(RESULTS_DIR)/3_place.odb
-  read_sdc constraints/stc_tile/views.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
-
-write_timing_model -library_name stc_tile_$corner -cell_name stc_tile $folder/stc_tile_$corner.lib
+# The model's checks and clock-to-output arcs are replaced afterwards by
+# flow/stc_tile/view_tables.py, from sessions of flow/stc_tile/view_tables.tcl.
+write_timing_model -library_name stc_tile_$corner -cell_name stc_tile $folder/stc_tile_${corner}_model.lib
 
 # ABSTRACT
 # The placed tile is routed on M1 to M6 later, so every one of them is blocked
