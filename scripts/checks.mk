@@ -59,10 +59,10 @@ flat_timing = CORNER=$(1) \
 # FF corner from running under make -k.
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 
-check-flat-timing-slow: scripts/flat_timing.tcl scripts/level_skew.tcl
+check-flat-timing-slow: scripts/flat_timing.tcl scripts/level_skew.tcl scripts/ground_spef.py
 	$(call check_pair,flat-timing-slow,$(call flat_timing,slow,SS),SPOIL="spef clock" $(call flat_timing,slow,SS),^CHECK.FAIL.parasitics_slow: ^CHECK.FAIL.level_skew_ns_slow: ^CHECK.FAIL.tile_tile_setup_ns_slow:)
 
-check-flat-timing-fast: scripts/flat_timing.tcl scripts/level_skew.tcl
+check-flat-timing-fast: scripts/flat_timing.tcl scripts/level_skew.tcl scripts/ground_spef.py
 	$(call check_pair,flat-timing-fast,$(call flat_timing,fast,FF),SPOIL=clock $(call flat_timing,fast,FF),^CHECK.FAIL.neighbour_skew_ns_fast: ^CHECK.FAIL.level_skew_ns_fast: ^CHECK.FAIL.tile_tile_hold_ns_fast:)
 
 check-ir-sum: scripts/ir_sum.py

@@ -148,6 +148,23 @@ dict for {position name} $tiles {
 
 # PARASITICS
 # Every copy of the tile reads the same extraction under its own instance.
+# Both levels are read from copies with their coupling capacitance grounded
+# (scripts/ground_spef.py): with read_spef -path, OpenSTA counts only part of
+# a tile's coupling, where each level's sign-off counts all of it.
+set grounded_dir [setting GROUNDED_DIR build/checks/flat-spef-$corner]
+file mkdir $grounded_dir
+proc grounded {spef name} {
+  set copy $::grounded_dir/$name
+  if {[catch {exec python3 scripts/ground_spef.py $spef $copy} message]} {
+    give_up "scripts/ground_spef.py $spef failed: $message"
+  }
+  puts $message
+  return $copy
+}
+set tile_spef [grounded $tile_spef stc_tile.spef]
+if {!$estimate} {
+  set core_spef [grounded $core_spef stc_core.spef]
+}
 if {!$estimate && [catch {read_spef $core_spef} message]} {
   give_up "read_spef $core_spef failed: $message"
 }

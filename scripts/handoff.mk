@@ -48,7 +48,7 @@ CHECKS_VIEWS_LEF = LEF=$(HANDOFF)/stc_tile/stc_tile.lef TILE_ODB=$(STC_TILE_FINA
   timeout 1800 $(CHECKS_OPENROAD) scripts/handoff_views_lef.tcl
 
 .PHONY: check-views-timing check-views-lef
-check-views-timing: handoff scripts/handoff_views_timing.py scripts/handoff_pin_slacks.tcl
+check-views-timing: handoff scripts/handoff_views_timing.py scripts/handoff_pin_slacks.tcl scripts/ground_spef.py
 	$(call check_pair,views-timing,$(CHECKS_VIEWS_TIMING),$(CHECKS_VIEWS_TIMING) --spoil,\
 	  ^CHECK.FAIL.views_timing_slow:.*d_out_data.7 ^CHECK.FAIL.views_timing_fast:.*d_out_data.7)
 

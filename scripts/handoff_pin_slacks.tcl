@@ -84,6 +84,19 @@ if {$view eq "flat"} {
 if {[catch {read_sdc $sdc} message]} {
   give_up "read_sdc $sdc failed: $message"
 }
+
+# Clock reconvergence pessimism removal is off in both views. OpenSTA's slack
+# at an inner pin, which the flat view reads, can carry the credit of another
+# path: on run stc_core-17's layout at SS, g_row[0].g_col[0].u_tile/w_in_last
+# reached the load input505/A, whose slack read 291.4 ps while the worst path
+# through it had 236.9 ps; without the credit both read 229.8 ps. The credit
+# of a path across a tile pin comes from the top's clock tree alone, since the
+# path's two registers sit on the two sides of the pin, so it is the same in
+# both views and leaving it out changes no difference that this check takes.
+sta::set_crpr_enabled 0
+if {[sta::crpr_enabled]} {
+  give_up "clock reconvergence pessimism removal did not switch off"
+}
 puts "$view view read after [expr {[clock seconds] - $started}] s"
 
 set setup [sta::worst_slack_cmd max]

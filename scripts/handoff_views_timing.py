@@ -9,6 +9,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import ground_spef  # noqa: E402
 STA = ["sta", "-threads", "4", "-no_init", "-no_splash", "-exit"]
 CORNERS = {"slow": "SS", "fast": "FF"}
 TIMEOUT = 3600
@@ -122,13 +124,15 @@ def spoil_liberty(source, target):
         raise CheckError(f"no pin {SPOILED_PIN} in {source}")
 
     def later(match):
-        values = ",".join(f"{float(value) + SPOILED_PS:.5f}" for value in match.group(2).split(","))
-        return f'{match.group(1)}values("{values}")'
+        rows = re.findall(r'"([^"]*)"', match.group(2))
+        values = ", \\\n".join('"' + ", ".join(f"{float(value) + SPOILED_PS:.5f}" for value in row.split(",")) + '"'
+                               for row in rows)
+        return f"{match.group(1)}values({values});"
 
-    block, count = re.subn(r'(cell_(?:rise|fall)\(template_\d+\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
-                           later, text[start:end])
-    if count != 2:
-        raise CheckError(f"{SPOILED_PIN} has {count} delay tables in {source}, not 2")
+    block, count = re.subn(r'(cell_(?:rise|fall)\((?:template_\d+|view_delay)\) \{\s*(?:index_\d\("[^"]*"\);\s*)+)'
+                           r'values\(((?:\s*\\?\s*"[^"]*",?)+)\s*\);', later, text[start:end])
+    if count not in (2, 4):
+        raise CheckError(f"{SPOILED_PIN} has {count} delay tables in {source}, not 2 or 4")
     Path(target).write_text(text[:start] + block + text[end:])
     print(f"spoiled: the clock-to-output of {SPOILED_PIN} in the {Path(source).name} copy is {SPOILED_PS:.0f} ps later")
 
@@ -213,14 +217,26 @@ def check(arguments):
 
         # The flat session takes minutes, so its table is kept and read again
         # while none of its inputs, the platform's Liberty or sta changes.
+        # Both levels' parasitics are read from copies with the coupling
+        # capacitance grounded (scripts/ground_spef.py), since OpenSTA counts
+        # only part of it in a SPEF read with -path.
         flat_files = dict(shared, TILE_NETLIST=tile / "stc_tile.v", TILE_SPEF=tile / "stc_tile.spef")
         key = digest(list(flat_files.values()) + [ROOT / "scripts/handoff_pin_slacks.tcl",
-                                                  ROOT / "scripts/handoff_common.tcl"], tools())
+                                                  ROOT / "scripts/handoff_common.tcl",
+                                                  ROOT / "scripts/ground_spef.py"], tools())
         flat_table = work / f"flat_{corner}.txt"
         flat_key = work / f"flat_{corner}.key"
         if not (flat_table.is_file() and flat_key.is_file() and flat_key.read_text().strip() == key):
             flat_key.unlink(missing_ok=True)
-            session("flat", corner, flat_files, flat_table, work / f"flat_{corner}.log")
+            grounded = dict(flat_files, TILE_SPEF=work / "stc_tile_grounded.spef",
+                            CORE_SPEF=work / "stc_core_grounded.spef")
+            for name in ("TILE_SPEF", "CORE_SPEF"):
+                try:
+                    nets, moved = ground_spef.ground(flat_files[name], grounded[name])
+                except (ground_spef.SpefError, OSError) as error:
+                    raise CheckError(f"the grounded copy of {flat_files[name]} failed: {error}")
+                print(f"{corner}: {moved} coupling capacitances of {nets} nets grounded in {grounded[name]}")
+            session("flat", corner, grounded, flat_table, work / f"flat_{corner}.log")
             flat_key.write_text(key + "\n")
         else:
             print(f"{corner}: flat slacks read again from {flat_table}")
