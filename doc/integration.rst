@@ -28,7 +28,7 @@ Views
    * - ``stc_tile/stc_tile.lef``
      - abstract of the tile, M1 to M6 blocked over the whole tile, VDD and VSS on its M6 straps
    * - ``stc_tile/stc_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views of the tile at SS, TT and FF, each written in a separate session with only that corner loaded
+     - timing views of the tile at SS, TT and FF, each written in separate sessions with only that corner loaded; checks with the tile's derates over clock and data slew, and the latest and earliest clock-to-output of each output
    * - ``stc_tile/stc_tile.gds``, ``.v``, ``.spef``
      - layout, routed netlist and parasitics of the tile, for flat timing
    * - ``stc_tile/stc_tile_func.sdc``, ``stc_tile_shift.sdc``, ``stc_tile_scan_*.csv``
@@ -323,69 +323,20 @@ Two checks compare the hand-off views with the layouts. Each also runs once on a
      - the setup and hold slack at each pin of each tile (the clock, test controls and supplies aside), in the top timed with the Liberty view of the tile and in flat timing of both netlists and their parasitics, at SS and FF, with the same written ``func`` constraints
      - the clock-to-output of ``d_out_data[7]`` made 100 ps later in a copy of the view
 
-The timing check allows 5 ps between the two, because the routed ECO repairs hold against the Liberty views with 5 ps of margin. A view that errs by more can hide a hold miss from the sign-off of the top.
+The timing check allows 5 ps between the two, because the routed ECO repairs hold against the Liberty views with 5 ps of margin. A view that errs by more can hide a hold miss from the sign-off of the top. Both views are timed without reconvergence credit: OpenSTA's slack at a pin inside a path, which the flat view reads, can carry the credit of another path (291.4 ps of hold at the load of ``w_in_last`` in tile (0,0), whose worst path has 236.9 ps), and the credit of a path across a tile pin comes from the top's tree alone, so it is the same in both. The flat session reads both levels' parasitics with each coupling capacitance grounded at its own net (``scripts/ground_spef.py``), since OpenSTA counts only part of the coupling of a SPEF read with ``-path``; ``make check-flat-timing`` reads them the same way.
 
-On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. The Liberty views do not agree with flat timing to 5 ps. The largest differences are below (Liberty view minus flat, a positive figure being optimistic). On run stc_core-08, with the same tile views and the tile pins on final drivers of their own, the check gives 69.5 ps at SS (``a_in_data[94]`` of tile (0,3)) and 38.0 ps at FF (``w_out_data[108]`` of tile (3,1)), and on the release run's layout (runs/release-1.0.rst) 69.6 and 38.1 ps at the same pins, with the abstract passing; the tables in this section are those of run stc_core-04. On the release run's layout, the worst slack of each group at FF reads, through the views and flat: band to tile hold +5.4 and +0.1 ps, tile to band hold +13.9 and +10.2 ps, tile to tile hold +33.3 and +24.3 ps.
+On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. It also passes on the layouts of the release run and of run stc_core-17.
 
-.. list-table::
-   :header-rows: 1
+With the views of run stc_tile-05 (runs/stc_tile-05-views.rst) on the layouts of run stc_core-17, the check passes at both corners: the largest difference is 4.5 ps at SS and 3.3 ps at FF, both for hold at ``d_out_valid``, and the worst slack of each group differs by at most 1.6 ps. With the views that ``write_timing_model`` gave alone, the same check reads 69.6 ps at SS (``a_in_data[94]`` of tile (0,3), setup) and 38.1 ps at FF (``w_out_data[108]`` of tile (3,1), hold), and the worst tile-to-tile hold at FF reads +16.6 ps through the views against +7.6 ps flat. The causes, each found on a named pin, and what the flow does about them:
 
-   * - Paths
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - tile to tile
-     - +45.4 ps
-     - +61.9 ps
-     - +21.2 ps
-     - +38.7 ps
-   * - band to tile
-     - +72.8 ps
-     - -36.6 ps
-     - +33.1 ps
-     - -22.3 ps
-   * - tile to band
-     - +9.1 ps
-     - +9.2 ps
-     - +3.3 ps
-     - +6.0 ps
+- ``write_timing_model`` ignores ``set_timing_derate``, so its checks lost the 5% derates on the tile's own clock tree and paths, about 18 ps at SS and 10 ps at FF, optimistic for setup and hold. The checks are now timed on the tile with its derates.
+- Its checks were single figures at 0 ps of data slew and an ideal clock edge. They are now tables over the clock pin's slew (5 to 120 ps) and the data pin's slew (5 to 400 ps). At ``a_in_data[94]`` the hold check at SS falls from 129.8 ps at 5 ps of slew to 88.8 ps at 200 ps.
+- Each output had one clock-to-output arc, the latest, which the top also used for hold. Each output now has two, under the values ``latest`` and ``earliest`` of a mode ``clock_to_output`` that the view defines, since Liberty readers keep only the first of two arcs with the same pins, type and condition. Keep every mode enabled (the default), so that the timer takes the latest for setup and the earliest for hold.
+- Its output slews left out the tile's wire from the output buffer to the pin, and the pin carried that wire's capacitance, which a timer adds to the load outside (12.8 fF at ``w_out_data[84]``). The arcs' delay and slew now come from the tile timed with each load at the pin, and each output pin's capacitance is 0.
 
-The views are optimistic on most pins, by about 20 ps at SS. On the worst path of each group the difference is smaller but still over the bound, and at FF it hides a miss. Flat timing finds the tile-to-tile hold miss from tile (1,1) into tile (1,2), which the views pass.
+The views are written from the routed tile by ``make stc_tile-final-views``: ``flow/stc_tile/views.tcl`` (``write_timing_model``, which still gives the pins, their capacitance and the clock-tree arcs), ``flow/stc_tile/view_tables.tcl`` (a session for the inputs and one for each load) and ``flow/stc_tile/view_tables.py``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Worst path of the group
-     - Corner
-     - Liberty view
-     - Flat
-   * - tile to tile, hold
-     - FF
-     - +5.7 ps
-     - -6.5 ps
-   * - band to tile, hold
-     - FF
-     - -13.7 ps
-     - -20.7 ps
-   * - tile to band, setup
-     - SS
-     - -48.8 ps
-     - -57.3 ps
-
-The largest pessimistic figure, -36.6 ps for hold at SS, is at ``a_in_data[203]`` of tile (0,3). That net crosses the north band with a slew of 300 ps at the pin.
-
-A study on copies of run stc_core-04's files separated the causes, removing one at a time on named pins. Nothing from it is in the flow yet.
-
-- The setup and hold arcs are single values taken at 0 ps input slew. At ``a_in_data[203]`` this accounts for +69.6 ps of setup and -55.8 ps of hold at SS.
-- ``write_timing_model`` ignores ``set_timing_derate``, so the check arcs lose the 5% derate on the tile's internal clock and data delay, about 10 ps at SS and 6 ps at FF, optimistic.
-- Each output has one clock-to-output arc, from the late arrival, which the top also uses for hold. Behind the 64-load buffer net of ``w_out_data[108]`` the early arrival is 54 ps sooner at SS, and this is most of the hidden tile-to-tile hold miss.
-- The view session clocks the tile with an ideal edge, while the H-tree delivered about 31 ps of slew at SS and 16 ps at FF in run stc_core-04 (about 4 ps of arc at FF), and 18.2 ps at SS through the final drivers of run stc_core-08.
-- In the flat reference, OpenSTA's slack at a pin inside a path includes more reconvergence credit than the path's own slack (up to 38 ps at ``d_in_data[39]``), so the check compares unlike figures there.
-
-With check tables over input slew, an early view read with ``read_liberty -min``, the clock pin slew set and the credit left out on both sides, the largest difference fell to 30.7 ps at SS and 13.7 ps at FF in that study. What remained lay on tile-to-tile pins whose output net inside the tile carries more than 2 fF of wire, where the flat session appears to lose part of the tile's own wire when it joins the two SPEF files. The views of the hand-off are still the old ones.
-
-Until the views agree, timing across the tile boundary must be signed off flat (``make check-flat-timing``). The paths of the chip to and from the core end at band registers, except those of ``scan_in[127:0]`` and ``scan_out[127:0]``, which reach the tiles directly but have 5 ns budgets in shift.
+The check compares the ``func`` mode only. Timing across the tile boundary is also judged flat by ``make check-flat-timing``. The paths of the chip to and from the core end at band registers, except those of ``scan_in[127:0]`` and ``scan_out[127:0]``, which reach the tiles directly but have 5 ns budgets in shift.
 
 Netlist simulation
 ------------------
@@ -404,8 +355,8 @@ Both levels pass the sign-off command in the release run, one ``make signoff`` f
      - Figure
      - Where
    * - tile views
-     - up to 69.6 ps at SS and 38.1 ps at FF against flat timing at the tile's pins (release run and run stc_core-17; 69.5 and 38.0 ps in run stc_core-08)
-     - the tile's Liberty views; the top's last ECO round repairs hold at the tiles' inputs with 4 ps more uncertainty for them, and boundary timing is judged flat
+     - 4.5 ps at SS and 3.3 ps at FF against flat timing at the tile's pins with the views of run stc_tile-05 on run stc_core-17's layouts, within the 5 ps allowed (69.6 and 38.1 ps with the views of ``write_timing_model`` alone)
+     - no top has yet been built against these views, so the item stays open until one passes the check
 
 Setup and hold pass in the sign-off at every corner (setup +11.0 ps at SS, hold +6.8 ps at SS and +4.7 ps at FF in run stc_core-17), and no pin is over the slew limit. The clock slew, port skew, ``aclk`` balance (9.6 ps), skew across both levels (34.9 ps at SS and 41.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), flat timing (hold +6.8 ps at SS; at FF top-to-tile hold +0.1 ps, tile-to-tile hold +24.3 ps) and the hold-buffer share (7.48%) pass in run stc_core-17. Flat hold at SS missed by 0.5 ps in the release run, on the input path ``op_act[336]``, whose port budget flat timing counts from a reference 5.9 ps earlier at SS than the one that this note gives.
 
@@ -416,4 +367,4 @@ Parts of the layout were not checked, each for the reason given:
 - ASAP7 has no antenna rules, and antennas were not checked.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.
 - The static drop was computed with ideal supplies at the bump sites, and no dynamic drop was computed.
-- The sign-off of the top times the tiles through their Liberty views, which differ from flat timing as given above.
+- The sign-off of the top times the tiles through their Liberty views. With the views of run stc_tile-05 they agree with flat timing to 4.5 ps at SS and 3.3 ps at FF at the tile pins on run stc_core-17's layouts, in the ``func`` mode; ``shift`` was not compared.

@@ -256,3 +256,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - -
      - -
      - 3f32156 and the trial line
+   * - :doc:`stc_tile-05-views`
+     - stc_tile
+     - timing views written again from the tile's own timing tables on run stc_tile-04's layout; views check on run stc_core-17's layouts passes (4.5 ps at SS, 3.3 ps at FF, against 69.6 and 38.1 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 71c8935 and 2f7317b

@@ -181,10 +181,12 @@ utl::info FLW 919 "ECO: $port_buffers input paths under $port_hold_target ps of 
 # of both levels does: on run stc_core-12, over the 588 top-to-tile endpoints
 # within 15 ps in flat timing at FF, by 5.8 ps on average and by at most
 # 7.2 ps, so 21 of them missed by up to 2.3 ps flat while the views passed
-# them. Until the views agree, this round's hold repair gives the checks at
-# the tiles' clock pins 12 ps of hold uncertainty, the SDC's 8 and 4 more, so
-# that with the repair's margin they keep 9 ps in the views. The sign-off
-# constraints stay as they are.
+# them. This round's hold repair gives the checks at the tiles' clock pins
+# 12 ps of hold uncertainty, the SDC's 8 and 4 more, so that with the
+# repair's margin they keep 9 ps in the views. The views written since run
+# stc_tile-05 agree with flat timing to 3.3 ps at FF on run stc_core-17's
+# layouts; the 4 ps stay until a top built against them shows whether they
+# are still needed. The sign-off constraints stay as they are.
 set tile_clock_pins [get_pins -hierarchical *u_tile/clk]
 if {[llength $tile_clock_pins] != 16} {
   error "ECO: [llength $tile_clock_pins] tile clock pins found, not 16"

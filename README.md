@@ -6,7 +6,7 @@ Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerato
 
 The picture is the routed top of the release run (runs/release-1.0.rst), whose layout is that of run stc_core-15 after its three ECO rounds (394.47 um square): the 16 tiles, the weight skew registers in the west band (red), the activation skew registers in the north band (orange), the pruning unit in the south-west (yellow), the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue), the result stage in the east band (violet), and the hold buffers (pink), most of them along the west edge behind the operand pins.
 
-**Status: not signed off.** One `make signoff SIGNOFF_CORES=12` from a clean clone of commit c820bc9, with `build/` empty (the release run, runs/release-1.0.rst, 264 minutes), gives SIGNOFF PASS at both levels: the tile `stc_tile`, whose layout is that of run stc_tile-04, and the top `stc_core`, whose layout is that of run stc_core-15 after the third round of its routed ECO; both layouts came out again stage by stage with the same figures. `signoff run --release`, the command's release bars, gives SIGNOFF PASS at both levels too. In that run flat timing of both levels missed hold at SS by 0.5 ps on the input path `op_act[336]`, which the sign-off read at +5.4 ps, because flat timing counts the port budgets from the mean clock arrival over the registers of both levels and the sign-off from the mean over the top's own registers, 5.9 ps later at SS. The third ECO round now puts a buffer between the port and the port's buffer on each input path within 13 ps of hold at SS, so that the long routed input net keeps its wires. With that round, run stc_core-17 (runs/stc_core-17-ports.rst, rebuilt from the release run's stages from the third round on, not from a clean clone) gives SIGNOFF PASS at both levels, and every own check of `make signoff` passes: flat hold is +6.8 ps at SS and +0.1 ps at FF. In the top's sign-off of run stc_core-17, setup and hold pass at every corner (setup +11.0 ps at SS; hold +6.8 ps at SS, +9.0 ps at TT, +4.7 ps at FF), no pin is over the slew limit (worst 308.3 ps against 320 at SS), and DRC on the sampled windows, LVS, IR drop, power, equivalence, gate-level simulation, clock slew and port skew pass. The design is not signed off as a whole, for two reasons. The tile's Liberty views differ from flat timing at the tile's pins by up to 69.6 ps at SS and 38.1 ps at FF against the 5 ps that `make check-views-timing` allows, so timing across the tile boundary is judged flat. And no clean-clone run of the current flow has been made. Every open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
+**Status: not signed off.** One `make signoff SIGNOFF_CORES=12` from a clean clone of commit c820bc9, with `build/` empty (the release run, runs/release-1.0.rst, 264 minutes), gives SIGNOFF PASS at both levels: the tile `stc_tile`, whose layout is that of run stc_tile-04, and the top `stc_core`, whose layout is that of run stc_core-15 after the third round of its routed ECO; both layouts came out again stage by stage with the same figures. `signoff run --release`, the command's release bars, gives SIGNOFF PASS at both levels too. In that run flat timing of both levels missed hold at SS by 0.5 ps on the input path `op_act[336]`, which the sign-off read at +5.4 ps, because flat timing counts the port budgets from the mean clock arrival over the registers of both levels and the sign-off from the mean over the top's own registers, 5.9 ps later at SS. The third ECO round now puts a buffer between the port and the port's buffer on each input path within 13 ps of hold at SS, so that the long routed input net keeps its wires. With that round, run stc_core-17 (runs/stc_core-17-ports.rst, rebuilt from the release run's stages from the third round on, not from a clean clone) gives SIGNOFF PASS at both levels, and every own check of `make signoff` passes: flat hold is +6.8 ps at SS and +0.1 ps at FF. In the top's sign-off of run stc_core-17, setup and hold pass at every corner (setup +11.0 ps at SS; hold +6.8 ps at SS, +9.0 ps at TT, +4.7 ps at FF), no pin is over the slew limit (worst 308.3 ps against 320 at SS), and DRC on the sampled windows, LVS, IR drop, power, equivalence, gate-level simulation, clock slew and port skew pass. The design is not signed off as a whole, for two reasons. The tile's timing views are now written from the tile's own timing (runs/stc_tile-05-views.rst): on run stc_core-17's layouts they agree with flat timing at the tile's pins to 4.5 ps at SS and 3.3 ps at FF, within the 5 ps that `make check-views-timing` allows (69.6 and 38.1 ps with the views of `write_timing_model` alone), and the top's timing sign-off through them passes with hold +0.3 ps at FF; but no top has yet been built against these views, so the item `views_timing` stays open. And no clean-clone run of the current flow has been made. Every open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
 
 The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan), built in run stc_core-06; since run stc_core-08 each tile pin has a final driver of its own, the pruning path's registers share the south band's tap, and the bands are balanced to the routed tile's own insertion delay. The routed ECO has three rounds. The first (flow/stc_core/eco.tcl) balances the band trees leaf by leaf on the extracted parasitics, splits the leaves whose clock slew is high, and repairs slew, setup and hold. The second (flow/stc_core/eco_data.tcl) changes no clock net: on the first round's extracted layout it removes the input ports' surplus hold buffers, read from their extracted delays (flow/stc_core/input_trim.tcl), and repairs the data paths again. The third (flow/stc_core/eco_last.tcl) repairs what the second round's route left: setup by threshold-voltage swaps alone, timed on the extracted wires after each pass, then slew and hold. Each round routes the top again, but every net that it did not touch keeps its global-route guides and every untouched clock net its wires (flow/stc_core/eco_close.tcl); the third round keeps the wires of every untouched net, and a cell that changed flavour only leaves its nets untouched, since the flavours share their layout. In run stc_core-09, which routed every net from new guides, untouched paths moved by up to 35 ps; in run stc_core-11, 1,230 of 64,280 untouched nets changed capacitance by more than 0.5 fF in the second round, at most by 13.2 fF; in run stc_core-15's third round, 39 of 65,636 (`make report-eco-moved`). Its setup slack after routing, +11.0 ps, is the one that its last pass read (+10.9 ps); runs stc_core-12 to -14, which let the repair resize cells and swap pins, came out at +1.7, -25.1 and -31.9 ps on the same path.
 
@@ -32,7 +32,7 @@ The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/p
 | placed cells | about 402,000 | 16 x 20,919 + 57,770 = 392,474 | stc_tile-04, stc_core-15 (sign-off); release-1.0 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
 
-The bench's sign-off runs at both levels pass on the RTL. In the release run the tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included, and the top passes all 29 of its checks: setup and hold at every corner, electrical (no slew pin over the limit), DRC, LVS, routing, clocks (clock slew 48.7 ps at TT against 60, port skew 33.7 ps against 41.7), IR drop, power, gate-level simulation, equivalence and the record against runs/signoff.csv. Run stc_core-15's own sign-off run had failed only on the pending row of run stc_core-12's slew pin, which no longer failed and was removed before the release. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own checks ran on the release's routed layouts: routed floorplan and utilization of both levels, cell shares, scan shift through all 169 chains of the top, the four-state reset simulation and the IR sum (0.94% VDD, 1.70% VSS) pass; flat timing passes at FF (setup +179.5 ps, hold +0.2 ps on paths into tile (0,0), which missed by 2.3 ps in run stc_core-12) and misses hold at SS by 0.5 ps on the input path `op_act[336]`, for the difference of port-budget reference given above (a hold buffer beside the register in run stc_core-16 rerouted the input net shorter and made it -6.4 ps at FF; the buffers at the ports of run stc_core-17 left the net's wires alone, and flat hold there passes at +6.8 ps at SS and +0.1 ps at FF); the skew across both levels passes (34.9 ps at SS, 41.5 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.4 ps at FF); hold buffers take 7.48% of the cell area against 8%. On the hand-off views, `make check-views-lef` passes and `make check-views-timing` fails (open item `views_timing`); the third ECO round repairs hold at the tiles' inputs with 4 ps more uncertainty for the views' error.
+The bench's sign-off runs at both levels pass on the RTL. In the release run the tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included, and the top passes all 29 of its checks: setup and hold at every corner, electrical (no slew pin over the limit), DRC, LVS, routing, clocks (clock slew 48.7 ps at TT against 60, port skew 33.7 ps against 41.7), IR drop, power, gate-level simulation, equivalence and the record against runs/signoff.csv. Run stc_core-15's own sign-off run had failed only on the pending row of run stc_core-12's slew pin, which no longer failed and was removed before the release. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own checks ran on the release's routed layouts: routed floorplan and utilization of both levels, cell shares, scan shift through all 169 chains of the top, the four-state reset simulation and the IR sum (0.94% VDD, 1.70% VSS) pass; flat timing passes at FF (setup +179.5 ps, hold +0.2 ps on paths into tile (0,0), which missed by 2.3 ps in run stc_core-12) and misses hold at SS by 0.5 ps on the input path `op_act[336]`, for the difference of port-budget reference given above (a hold buffer beside the register in run stc_core-16 rerouted the input net shorter and made it -6.4 ps at FF; the buffers at the ports of run stc_core-17 left the net's wires alone, and flat hold there passes at +6.8 ps at SS and +0.1 ps at FF); the skew across both levels passes (34.9 ps at SS, 41.5 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.4 ps at FF); hold buffers take 7.48% of the cell area against 8%. On the hand-off views, `make check-views-lef` passes; `make check-views-timing` failed with the views of `write_timing_model` (69.6 ps at SS, 38.1 ps at FF) and passes with those of run stc_tile-05 on run stc_core-17's layouts (4.5 and 3.3 ps); the third ECO round repairs hold at the tiles' inputs with 4 ps more uncertainty, which was set for the old views' error.
 
 ## Layout of the repository
 
