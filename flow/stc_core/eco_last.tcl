@@ -177,21 +177,16 @@ foreach port_end $port_ends {
 utl::info FLW 919 "ECO: $port_buffers input paths under $port_hold_target ps of hold at SS got a buffer at the port."
 
 # HOLD AT THE TILES' INPUTS
-# The tile's fast view reads hold at its data inputs better than flat timing
-# of both levels does: on run stc_core-12, over the 588 top-to-tile endpoints
-# within 15 ps in flat timing at FF, by 5.8 ps on average and by at most
-# 7.2 ps, so 21 of them missed by up to 2.3 ps flat while the views passed
-# them. This round's hold repair gives the checks at the tiles' clock pins
-# 12 ps of hold uncertainty, the SDC's 8 and 4 more, so that with the
-# repair's margin they keep 9 ps in the views. The views written since run
-# stc_tile-05 agree with flat timing to 3.3 ps at FF on run stc_core-17's
-# layouts; the 4 ps stay until a top built against them shows whether they
-# are still needed. The sign-off constraints stay as they are.
-set tile_clock_pins [get_pins -hierarchical *u_tile/clk]
-if {[llength $tile_clock_pins] != 16} {
-  error "ECO: [llength $tile_clock_pins] tile clock pins found, not 16"
-}
-set_clock_uncertainty -hold 12 $tile_clock_pins
+# Up to run stc_core-17 this repair gave the checks at the tiles' clock pins
+# 4 ps of hold uncertainty more than the SDC's 8, since the tile's fast view
+# then read hold at its data inputs up to 7.2 ps better than flat timing (run
+# stc_core-12). The views written since run stc_tile-05 agree with flat timing
+# to 3.3 ps at FF on run stc_core-17's layouts, within the repair's margin.
+# On that layout with those views, the 4 ps would have put 310 tile-input
+# endpoints under the margin at FF, with 878 ps of hold to add, against 84
+# endpoints and 106 ps without them, where the top's hold buffers already
+# take 7.48% of its cell area against 8%. So the repair keeps the SDC's
+# uncertainty at the tiles too.
 repair_timing -hold -hold_margin $::env(STC_CORE_HOLD_MARGIN) -max_buffer_percent 2
 
 set keep_wires 1
