@@ -259,7 +259,7 @@ The ECO has a second round (flow/stc_core/eco_data.tcl) on the first round's ext
 
 Each round therefore routes the nets that it did not touch inside their old global-route guides (flow/stc_core/eco_close.tcl). The guides stay in the database after detailed routing. The closing finds the touched nets (those of new, resized or moved cells, and those whose pins changed, such as a removed buffer's input net), saves the guides of all others, takes up every signal wire but those of the untouched clock nets, routes the whole top globally for the touched nets' guides and puts the saved guides back before the detailed route. Keeping the untouched nets' wires as well would leave them as they were, but that route stopped with DRT-1231 in three of four attempts (runs stc_core-06 and -07). In run stc_core-18 the first round with kept wires stopped with it in each of its route attempts, each time on the scan input of another untouched flip-flop, so the retry that takes up one cell's wires did not converge there. That run also showed that the retry had never worked: the router's error holds only its code, and the retry now reads the pin from the round's log. In run stc_core-11, 1,230 of 64,280 untouched nets changed their extracted capacitance by more than 0.5 fF in the second round (at most 13.2 fF), against 4,525 nets, touched ones included, and 35.5 fF in run stc_core-09 (``make report-eco-moved``, scripts/eco_moved.py), and the sign-off's misses fell from -21.7 ps of setup, -20.3/-15.4/-16.6 ps of hold and 3 slew pins to -11.7 ps of setup, -3.5 ps of hold at SS alone and one slew pin. Routed again inside its guides, a net with many loads still moves its per-load delays: the worst setup path of run stc_core-11 lost 5.6 ps on a 19-load net whose capacitance changed by under 0.5 fF. A third round (flow/stc_core/eco_last.tcl) repairs what the second round's route left, with no trim and no clock change.
 
-In the third round the route has to leave the repaired paths as the repair timed them. Two runs showed where it did not. With guides kept (runs stc_core-12 and -13, the same repair but for one slew buffer) the worst setup path came out +1.7 ps and -25.1 ps, and with every untouched net's wires kept as well (run stc_core-14) -31.9 ps, each time on the same step: the 19-load net of ``place11546`` in the pruning unit, which the repair touched through a load that it resized or whose pins it swapped, and which it therefore timed on a placement estimate; routed anew, its far load's wire took 61 to 102 ps. The third round therefore repairs setup by threshold-voltage swaps alone. The flavours of an ASAP7 cell share their layout but for the implant layers, so a swap leaves every pin and wire in place, and the closing counts a swapped cell's nets as untouched. Each pass moves every logic cell on the paths under 10 ps of slack one flavour faster and reads the extracted parasitics again, so that the next pass times the wires that the layout keeps. Slew and hold repair follow, and the closing keeps the wires of every untouched net (``keep_wires``). In run stc_core-15 two passes swapped 183 cells and read +10.9 ps; routed, the flow's own extracted timing read +11.0 ps, and 39 of 65,636 untouched nets changed capacitance by more than 0.5 fF (566 in run stc_core-12). The round's hold repair also gives the checks at the tiles' clock pins 4 ps more hold uncertainty than the SDC's 8 ps, since the tile's fast view read hold at its data inputs up to 7.2 ps better than flat timing. The views that the flow writes since run stc_tile-05 agree with flat timing to 3.3 ps at FF on run stc_core-17's layouts; the extra uncertainty stays until a top built against them shows whether it is still needed. Flat timing of both levels counts the port budgets from the mean clock arrival over the registers of both levels, 5.9 ps earlier at SS than the mean over the top's own registers that the sign-off uses, so an input path that the sign-off passes by less than that misses flat. A hold buffer that the round put beside an input's register (run stc_core-16) split a long routed input net. Routed again, the net came out 15 fF shorter and the path 6.4 ps short of hold at FF. The round therefore puts a BUFx2 between the port and the port's buffer, on each input path within 13 ps of hold at SS (the margin and 8 ps more), so that only the two short nets at the pin are routed again and the long net keeps its wires. In run stc_core-17 it buffered ten ``op_act`` inputs, and flat hold at SS went from -0.5 ps to +6.8 ps.
+In the third round the route has to leave the repaired paths as the repair timed them. Two runs showed where it did not. With guides kept (runs stc_core-12 and -13, the same repair but for one slew buffer) the worst setup path came out +1.7 ps and -25.1 ps, and with every untouched net's wires kept as well (run stc_core-14) -31.9 ps, each time on the same step: the 19-load net of ``place11546`` in the pruning unit, which the repair touched through a load that it resized or whose pins it swapped, and which it therefore timed on a placement estimate; routed anew, its far load's wire took 61 to 102 ps. The third round therefore repairs setup by threshold-voltage swaps alone. The flavours of an ASAP7 cell share their layout but for the implant layers, so a swap leaves every pin and wire in place, and the closing counts a swapped cell's nets as untouched. Each pass moves every logic cell on the paths under 10 ps of slack one flavour faster and reads the extracted parasitics again, so that the next pass times the wires that the layout keeps. Slew and hold repair follow, and the closing keeps the wires of every untouched net (``keep_wires``). In run stc_core-15 two passes swapped 183 cells and read +10.9 ps; routed, the flow's own extracted timing read +11.0 ps, and 39 of 65,636 untouched nets changed capacitance by more than 0.5 fF (566 in run stc_core-12). Up to run stc_core-17 the round's hold repair gave the checks at the tiles' clock pins 4 ps more hold uncertainty than the SDC's 8 ps, since the tile's fast view read hold at its data inputs up to 7.2 ps better than flat timing. The views that the flow writes since run stc_tile-05 agree with flat timing to 3.3 ps at FF on run stc_core-17's layouts, within the repair's 5 ps margin, and with them the extra 4 ps would have put 310 tile-input endpoints under the margin at FF instead of 84, with the top's hold buffers already at 7.48% of its cell area against 8%; so the repair now keeps the SDC's uncertainty at the tiles. Flat timing of both levels counts the port budgets from the mean clock arrival over the registers of both levels, 5.9 ps earlier at SS than the mean over the top's own registers that the sign-off uses, so an input path that the sign-off passes by less than that misses flat. A hold buffer that the round put beside an input's register (run stc_core-16) split a long routed input net. Routed again, the net came out 15 fF shorter and the path 6.4 ps short of hold at FF. The round therefore puts a BUFx2 between the port and the port's buffer, on each input path within 13 ps of hold at SS (the margin and 8 ps more), so that only the two short nets at the pin are routed again and the long net keeps its wires. In run stc_core-17 it buffered ten ``op_act`` inputs, and flat hold at SS went from -0.5 ps to +6.8 ps.
 
 Sizes
 -----

@@ -3,6 +3,8 @@ stc_tile-05: timing views from the tile's own timing
 
 The tile's layout is that of run stc_tile-04 and did not change. Its three timing views were written again by ``make stc_tile-final-views`` at commit 71c8935 (8 threads): ``write_timing_model`` as before, then one session of ``flow/stc_tile/view_tables.tcl`` for the inputs and one for each of seven loads at each corner, and ``flow/stc_tile/view_tables.py``, which puts the tables into the model. The views check (``scripts/handoff_views_timing.py``) and flat timing (``make check-flat-timing``) then ran at commit 2f7317b on the layouts of run stc_core-17, with its hand-off folder and the new views copied in, and the top's timing checks of the sign-off command ran on the same layout with the new views. ``make check-views-timing`` itself was not run, because its ``handoff`` prerequisite would rebuild the top, whose stages read the views.
 
+The layout is unchanged, so its picture is that of run stc_tile-04 (runs/pictures/stc_tile-04-route.png).
+
 Why
 ---
 
@@ -36,7 +38,7 @@ What changed
        ^ -> ^ 309.49:309.49
        ^ -> v 313.40:313.40
 
-  A second ``set_load`` in one session did not reach every output whose net has parasitics (``w_out_data[84]`` kept the slack and slew of its first load), so each load has a session of its own. The 24 sessions take about three minutes.
+  A second ``set_load`` in one session did not reach every output whose net has parasitics (``w_out_data[84]`` kept the slack and slew of its first load), so each load has a session of its own. With the three write_timing_model sessions, the stage took 213 s the first time and 282 s the second (8 threads, beside other runs).
 - The check (commit 2f7317b) times both views without reconvergence credit. The credit of a path across a tile pin comes from the top's tree alone, since its two registers sit on the two sides of the pin, so it is the same in both views. Flat timing and the check's flat session read both levels' parasitics from copies in which each coupling capacitance is grounded at its own net's node (``scripts/ground_spef.py``), as OpenSTA does for a SPEF read without ``-path``. With that, the net of ``w_out_data[84]`` has 13.9 fF of wire in flat timing.
 
 Figures
@@ -112,6 +114,37 @@ The sign-off command's timing checks on run stc_core-17's layouts with the new v
    SIGNOFF PARTIAL stc_core (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 
 The top of run stc_core-17 was closed against the old views, which read the worst band-to-tile hold at FF 5.3 ps better than flat timing (+2.1 against -3.2 ps in the views check, without credit). A top built against the new views repairs hold there with the flow's margin.
+
+Hold at the tiles' inputs
+-------------------------
+
+The third ECO round gave the checks at the tiles' clock pins 4 ps of hold uncertainty more than the SDC's 8 ps, for the old views' error. On run stc_core-17's final layout, in the flow's own session with both corners loaded (OpenROAD, ``find_timing_paths`` under 5 ps, the repair's margin, at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views, hold uncertainty at the tile pins
+     - Endpoints under 5 ps
+     - At tile pins
+     - Hold to add
+     - Worst
+   * - old, 12 ps
+     - 16
+     - 10
+     - 18.1 ps
+     - +1.4 ps
+   * - new, 12 ps
+     - 316
+     - 310
+     - 879.5 ps
+     - -3.7 ps
+   * - new, 8 ps
+     - 90
+     - 84
+     - 107.2 ps
+     - +0.3 ps
+
+With the new views the extra 4 ps would have the round add about eight times as much hold, while the top's hold buffers already take 7.48% of its cell area against 8%, and the views' remaining error (3.3 ps at FF) lies within the 5 ps margin. The round now keeps the SDC's uncertainty at the tiles (flow/stc_core/eco_last.tcl, commit c85266c). No top has been built with that change.
 
 Not run
 -------

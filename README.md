@@ -32,7 +32,7 @@ The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/p
 | placed cells | about 402,000 | 16 x 20,919 + 57,770 = 392,474 | stc_tile-04, stc_core-15 (sign-off); release-1.0 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
 
-The bench's sign-off runs at both levels pass on the RTL. In the release run the tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included, and the top passes all 29 of its checks: setup and hold at every corner, electrical (no slew pin over the limit), DRC, LVS, routing, clocks (clock slew 48.7 ps at TT against 60, port skew 33.7 ps against 41.7), IR drop, power, gate-level simulation, equivalence and the record against runs/signoff.csv. Run stc_core-15's own sign-off run had failed only on the pending row of run stc_core-12's slew pin, which no longer failed and was removed before the release. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own checks ran on the release's routed layouts: routed floorplan and utilization of both levels, cell shares, scan shift through all 169 chains of the top, the four-state reset simulation and the IR sum (0.94% VDD, 1.70% VSS) pass; flat timing passes at FF (setup +179.5 ps, hold +0.2 ps on paths into tile (0,0), which missed by 2.3 ps in run stc_core-12) and misses hold at SS by 0.5 ps on the input path `op_act[336]`, for the difference of port-budget reference given above (a hold buffer beside the register in run stc_core-16 rerouted the input net shorter and made it -6.4 ps at FF; the buffers at the ports of run stc_core-17 left the net's wires alone, and flat hold there passes at +6.8 ps at SS and +0.1 ps at FF); the skew across both levels passes (34.9 ps at SS, 41.5 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.4 ps at FF); hold buffers take 7.48% of the cell area against 8%. On the hand-off views, `make check-views-lef` passes; `make check-views-timing` failed with the views of `write_timing_model` (69.6 ps at SS, 38.1 ps at FF) and passes with those of run stc_tile-05 on run stc_core-17's layouts (4.5 and 3.3 ps); the third ECO round repairs hold at the tiles' inputs with 4 ps more uncertainty, which was set for the old views' error.
+The bench's sign-off runs at both levels pass on the RTL. In the release run the tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included, and the top passes all 29 of its checks: setup and hold at every corner, electrical (no slew pin over the limit), DRC, LVS, routing, clocks (clock slew 48.7 ps at TT against 60, port skew 33.7 ps against 41.7), IR drop, power, gate-level simulation, equivalence and the record against runs/signoff.csv. Run stc_core-15's own sign-off run had failed only on the pending row of run stc_core-12's slew pin, which no longer failed and was removed before the release. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own checks ran on the release's routed layouts: routed floorplan and utilization of both levels, cell shares, scan shift through all 169 chains of the top, the four-state reset simulation and the IR sum (0.94% VDD, 1.70% VSS) pass; flat timing passes at FF (setup +179.5 ps, hold +0.2 ps on paths into tile (0,0), which missed by 2.3 ps in run stc_core-12) and misses hold at SS by 0.5 ps on the input path `op_act[336]`, for the difference of port-budget reference given above (a hold buffer beside the register in run stc_core-16 rerouted the input net shorter and made it -6.4 ps at FF; the buffers at the ports of run stc_core-17 left the net's wires alone, and flat hold there passes at +6.8 ps at SS and +0.1 ps at FF); the skew across both levels passes (34.9 ps at SS, 41.5 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.4 ps at FF); hold buffers take 7.48% of the cell area against 8%. On the hand-off views, `make check-views-lef` passes; `make check-views-timing` failed with the views of `write_timing_model` (69.6 ps at SS, 38.1 ps at FF) and passes with those of run stc_tile-05 on run stc_core-17's layouts (4.5 and 3.3 ps); the third ECO round no longer adds the 4 ps of hold uncertainty at the tiles' inputs that was set for the old views' error.
 
 ## Layout of the repository
 
