@@ -346,7 +346,7 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-Both levels pass the sign-off command in the release run, one ``make signoff`` from a clean checkout at commit c820bc9 (runs/release-1.0.rst), whose layouts are those of runs stc_tile-04 and stc_core-15. Run stc_core-17 (runs/stc_core-17-ports.rst) adds buffers at ten input ports in the third ECO round and passes the sign-off command at both levels and every own check of ``make signoff``, flat timing included. It was rebuilt from the release run's stages and not from a clean checkout. The design is not signed off as a whole, since one of the project's own checks fails. The open item is listed with its figure in the pending list of the sign-off configuration:
+Both levels pass the sign-off command, and every own check of ``make signoff`` passes, in the release-1.1 run, one ``make signoff`` from a clean checkout at commit b1b0dc5 (runs/release-1.1.rst), whose layouts are those of runs stc_tile-04 and stc_core-17; the release-1.0 run (commit c820bc9, layouts of run stc_core-15) had missed flat hold at SS by 0.5 ps. The tile's views of that commit are those of ``write_timing_model`` alone. The views that the flow writes since run stc_tile-05 agree with flat timing on these layouts, but the top closes against the views and has not yet been built against the new ones. The design is therefore not signed off as a whole. The open item is listed with its figure in the pending list of the sign-off configuration:
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ Both levels pass the sign-off command in the release run, one ``make signoff`` f
      - 4.5 ps at SS and 3.3 ps at FF against flat timing at the tile's pins with the views of run stc_tile-05 on run stc_core-17's layouts, within the 5 ps allowed (69.6 and 38.1 ps with the views of ``write_timing_model`` alone)
      - no top has yet been built against these views, so the item stays open until one passes the check
 
-Setup and hold pass in the sign-off at every corner (setup +11.0 ps at SS, hold +6.8 ps at SS and +4.7 ps at FF in run stc_core-17), and no pin is over the slew limit. The clock slew, port skew, ``aclk`` balance (9.6 ps), skew across both levels (34.9 ps at SS and 41.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), flat timing (hold +6.8 ps at SS; at FF top-to-tile hold +0.1 ps, tile-to-tile hold +24.3 ps) and the hold-buffer share (7.48%) pass in run stc_core-17. Flat hold at SS missed by 0.5 ps in the release run, on the input path ``op_act[336]``, whose port budget flat timing counts from a reference 5.9 ps earlier at SS than the one that this note gives.
+Setup and hold pass in the sign-off at every corner (setup +11.0 ps at SS, hold +6.8 ps at SS and +4.7 ps at FF in run stc_core-17 and the release-1.1 run; hold +0.3 ps at FF through the views of run stc_tile-05), and no pin is over the slew limit. The clock slew, port skew, ``aclk`` balance (9.6 ps), skew across both levels (34.9 ps at SS and 41.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), flat timing (hold +6.8 ps at SS; at FF top-to-tile hold +0.1 ps, tile-to-tile hold +24.3 ps) and the hold-buffer share (7.48%) pass in run stc_core-17. Flat hold at SS missed by 0.5 ps in the release run, on the input path ``op_act[336]``, whose port budget flat timing counts from a reference 5.9 ps earlier at SS than the one that this note gives.
 
 Parts of the layout were not checked, each for the reason given:
 

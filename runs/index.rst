@@ -266,3 +266,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - -
      - -
      - 71c8935 and 2f7317b
+   * - :doc:`release-1.1`
+     - stc_core
+     - ``make signoff`` from a clean clone: both levels to GDS with three ECO rounds, sign-off (SIGNOFF PASS at both levels), every own check passes, exit 0; layouts of runs stc_tile-04 and stc_core-17
+     - +11.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,910 of its own
+     - b1b0dc5

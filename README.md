@@ -2,11 +2,11 @@
 
 Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerator. It computes an 8x8 FP32 block C = W x A over a reduction depth of 256 to 4,096, with compressed OCP E4M3 weights (two nonzeros in every group of four, 2-bit indices) and dense E4M3 activations, exact 50-bit accumulation and one FP32 rounding. A pruning unit turns dense 4x4 weight blocks into transposable 2:4 form. The core is built in ASAP7 at 1.2 GHz as 16 copies of the hardened tile `stc_tile` in a 4x4 array under the control top `stc_core`, which holds the AXI4-Lite registers, sequencer, skew registers, converters and the pruning unit.
 
-![stc_core routed, after the ECO](runs/pictures/release-1.0-stc_core.png)
+![stc_core routed, after the ECO](runs/pictures/release-1.1-stc_core.png)
 
-The picture is the routed top of the release run (runs/release-1.0.rst), whose layout is that of run stc_core-15 after its three ECO rounds (394.47 um square): the 16 tiles, the weight skew registers in the west band (red), the activation skew registers in the north band (orange), the pruning unit in the south-west (yellow), the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue), the result stage in the east band (violet), and the hold buffers (pink), most of them along the west edge behind the operand pins.
+The picture is the routed top of the release-1.1 run (runs/release-1.1.rst), whose layout is that of run stc_core-17 after its three ECO rounds (394.47 um square): the 16 tiles, the weight skew registers in the west band (red), the activation skew registers in the north band (orange), the pruning unit in the south-west (yellow), the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue), the result stage in the east band (violet), and the hold buffers (pink), most of them along the west edge behind the operand pins.
 
-**Status: not signed off.** One `make signoff SIGNOFF_CORES=12` from a clean clone of commit c820bc9, with `build/` empty (the release run, runs/release-1.0.rst, 264 minutes), gives SIGNOFF PASS at both levels: the tile `stc_tile`, whose layout is that of run stc_tile-04, and the top `stc_core`, whose layout is that of run stc_core-15 after the third round of its routed ECO; both layouts came out again stage by stage with the same figures. `signoff run --release`, the command's release bars, gives SIGNOFF PASS at both levels too. In that run flat timing of both levels missed hold at SS by 0.5 ps on the input path `op_act[336]`, which the sign-off read at +5.4 ps, because flat timing counts the port budgets from the mean clock arrival over the registers of both levels and the sign-off from the mean over the top's own registers, 5.9 ps later at SS. The third ECO round now puts a buffer between the port and the port's buffer on each input path within 13 ps of hold at SS, so that the long routed input net keeps its wires. With that round, run stc_core-17 (runs/stc_core-17-ports.rst, rebuilt from the release run's stages from the third round on, not from a clean clone) gives SIGNOFF PASS at both levels, and every own check of `make signoff` passes: flat hold is +6.8 ps at SS and +0.1 ps at FF. In the top's sign-off of run stc_core-17, setup and hold pass at every corner (setup +11.0 ps at SS; hold +6.8 ps at SS, +9.0 ps at TT, +4.7 ps at FF), no pin is over the slew limit (worst 308.3 ps against 320 at SS), and DRC on the sampled windows, LVS, IR drop, power, equivalence, gate-level simulation, clock slew and port skew pass. The design is not signed off as a whole, for two reasons. The tile's timing views are now written from the tile's own timing (runs/stc_tile-05-views.rst): on run stc_core-17's layouts they agree with flat timing at the tile's pins to 4.5 ps at SS and 3.3 ps at FF, within the 5 ps that `make check-views-timing` allows (69.6 and 38.1 ps with the views of `write_timing_model` alone), and the top's timing sign-off through them passes with hold +0.3 ps at FF; but no top has yet been built against these views, so the item `views_timing` stays open. And no clean-clone run of the current flow has been made. Every open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
+**Status: not signed off.** One `make signoff SIGNOFF_CORES=12` from a clean clone of commit b1b0dc5, with `build/` empty (the release-1.1 run, runs/release-1.1.rst, 279 minutes), gives SIGNOFF PASS at both levels, and every own check of `make signoff` passes, and the command exits 0: the tile `stc_tile`, whose layout is that of run stc_tile-04, and the top `stc_core`, whose layout is that of run stc_core-17 after the third round of its routed ECO; both came out again with identical netlists and parasitics. In the top's sign-off, setup and hold pass at every corner (setup +11.0 ps at SS; hold +6.8 ps at SS, +9.0 ps at TT, +4.7 ps at FF), no pin is over the slew limit, and DRC on the sampled windows, LVS, IR drop, power, equivalence, gate-level simulation, clock slew and port skew pass. Flat timing of both levels passes with hold +6.8 ps at SS and +0.1 ps at FF. The design is still not signed off as a whole, because the sign-off of the top times the tiles through their timing views. The views of commit b1b0dc5, which `write_timing_model` wrote, differ from flat timing at the tile's pins by up to 69.6 ps at SS and 38.1 ps at FF against the 5 ps that `make check-views-timing` allows. The views are now written from the tile's own timing (commit 71c8935, runs/stc_tile-05-views.rst): on the same layouts they agree with flat timing to 4.5 ps at SS and 3.3 ps at FF, and the top's timing sign-off through them passes with hold +0.3 ps at FF. But the top closes against the views, so the current flow rebuilds the top, and no top has yet been built against the new views (nor with the third ECO round's hold repair at the tiles, changed with them in commit c85266c); the item `views_timing` stays open until one passes. Every open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
 
 The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan), built in run stc_core-06; since run stc_core-08 each tile pin has a final driver of its own, the pruning path's registers share the south band's tap, and the bands are balanced to the routed tile's own insertion delay. The routed ECO has three rounds. The first (flow/stc_core/eco.tcl) balances the band trees leaf by leaf on the extracted parasitics, splits the leaves whose clock slew is high, and repairs slew, setup and hold. The second (flow/stc_core/eco_data.tcl) changes no clock net: on the first round's extracted layout it removes the input ports' surplus hold buffers, read from their extracted delays (flow/stc_core/input_trim.tcl), and repairs the data paths again. The third (flow/stc_core/eco_last.tcl) repairs what the second round's route left: setup by threshold-voltage swaps alone, timed on the extracted wires after each pass, then slew and hold. Each round routes the top again, but every net that it did not touch keeps its global-route guides and every untouched clock net its wires (flow/stc_core/eco_close.tcl); the third round keeps the wires of every untouched net, and a cell that changed flavour only leaves its nets untouched, since the flavours share their layout. In run stc_core-09, which routed every net from new guides, untouched paths moved by up to 35 ps; in run stc_core-11, 1,230 of 64,280 untouched nets changed capacitance by more than 0.5 fF in the second round, at most by 13.2 fF; in run stc_core-15's third round, 39 of 65,636 (`make report-eco-moved`). Its setup slack after routing, +11.0 ps, is the one that its last pass read (+10.9 ps); runs stc_core-12 to -14, which let the repair resize cells and swap pins, came out at +1.7, -25.1 and -31.9 ps on the same path.
 
@@ -14,25 +14,26 @@ The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/p
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| core clock, tile | 1.2 GHz (833 ps), setup at SS | +4.5 ps routed, extracted | stc_tile-04, sign-off; release-1.0 |
-| core clock, top | 1.2 GHz, setup at SS | +11.0 ps after the third ECO round; -11.7 ps after the second (run stc_core-11), -21.7 ps in run stc_core-09 | stc_core-15 and release-1.0, sign-off |
-| hold, tile | SS and FF | +12.2 ps SS, +7.8 ps FF | stc_tile-04, sign-off; release-1.0 |
-| hold, top | SS and FF | +6.8 ps SS, +9.0 ps TT, +4.7 ps FF; flat timing of both levels +6.8 ps SS, +0.1 ps FF (release-1.0: -0.5 ps SS on the input path `op_act[336]`, +0.2 ps FF) | stc_core-17, sign-off and `make check-flat-timing` |
+| core clock, tile | 1.2 GHz (833 ps), setup at SS | +4.5 ps routed, extracted | stc_tile-04, sign-off; release-1.1 |
+| core clock, top | 1.2 GHz, setup at SS | +11.0 ps after the third ECO round; -11.7 ps after the second (run stc_core-11), -21.7 ps in run stc_core-09 | stc_core-17 and release-1.1, sign-off |
+| hold, tile | SS and FF | +12.2 ps SS, +7.8 ps FF | stc_tile-04, sign-off; release-1.1 |
+| hold, top | SS and FF | +6.8 ps SS, +9.0 ps TT, +4.7 ps FF (+0.3 ps FF through the views of run stc_tile-05); flat timing of both levels +6.8 ps SS, +0.1 ps FF (release-1.0: -0.5 ps SS on the input path `op_act[336]`, +0.2 ps FF) | stc_core-17 and release-1.1, sign-off and `make check-flat-timing`; stc_tile-05 |
+| tile timing views | within 5 ps of flat timing at the tile pins (the bound of `make check-views-timing`) | 4.5 ps SS, 3.3 ps FF with the views of run stc_tile-05; 69.6 and 38.1 ps with those of `write_timing_model` alone (release-1.1) | the views check of commit 2f7317b on stc_core-17's layouts |
 | AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 9.6 ps after the `clk` registers' mean at SS (607.2 against 597.6 ps), flow timing on extracted parasitics; 74 ps in run stc_core-04 | stc_core-15 |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 20.2 ps; across both levels 34.9 ps SS, 41.5 ps FF, over the register pairs that a path joins, at nominal latency | stc_tile-04, `make check-flat-timing` on stc_core-15; release-1.0 |
-| neighbour tile clock pins | 15 ps at FF | 2.4 ps at FF (55.0 ps in run stc_core-04) | `make check-flat-timing` on stc_core-15; release-1.0 |
-| hold buffers | under 8% of cell area | tile 1.81%; top 7.48% | `make check-cells-routed` on stc_tile-04, stc_core-15; release-1.0 |
-| SLVT share | at most 28% of cells | tile 23.1%, top 5.0% | `make check-cells-routed` on stc_tile-04, stc_core-15; release-1.0 |
+| skew | 100 ps across the hierarchy | tile 20.2 ps; across both levels 34.9 ps SS, 41.5 ps FF, over the register pairs that a path joins, at nominal latency | stc_tile-04, `make check-flat-timing` on stc_core-15; release-1.1 |
+| neighbour tile clock pins | 15 ps at FF | 2.4 ps at FF (55.0 ps in run stc_core-04) | `make check-flat-timing` on stc_core-15; release-1.1 |
+| hold buffers | under 8% of cell area | tile 1.81%; top 7.48% | `make check-cells-routed` on stc_tile-04, stc_core-15; release-1.1 |
+| SLVT share | at most 28% of cells | tile 23.1%, top 5.0% | `make check-cells-routed` on stc_tile-04, stc_core-15; release-1.1 |
 | scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile` on stc_tile-04, `make check-scan-core` on stc_core-15 and release-1.0 |
 | clock gating | accumulators and drain | 6 gates per tile (accumulators, shadows) | stc_tile-01 |
-| tile floorplan | square, 54% utilization | 72.09 um square, 54.3% routed | stc_tile-04, `make check-floorplan-tile-routed`; release-1.0 |
-| top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels (check passes on run stc_core-15); 59.5% utilization routed | stc_core-15, `make check-floorplan-core-routed`; release-1.0 |
-| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22%, top 1.48% at 16 um bumps 40 um apart; both 0.94% VDD, 1.70% VSS | stc_tile-04, stc_core-15, sign-off, `make check-ir-sum`; release-1.0 |
-| placed cells | about 402,000 | 16 x 20,919 + 57,770 = 392,474 | stc_tile-04, stc_core-15 (sign-off); release-1.0 |
+| tile floorplan | square, 54% utilization | 72.09 um square, 54.3% routed | stc_tile-04, `make check-floorplan-tile-routed`; release-1.1 |
+| top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels (check passes on run stc_core-15); 59.5% utilization routed | stc_core-15, `make check-floorplan-core-routed`; release-1.1 |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22%, top 1.48% at 16 um bumps 40 um apart; both 0.94% VDD, 1.70% VSS | stc_tile-04, stc_core-15, sign-off, `make check-ir-sum`; release-1.1 |
+| placed cells | about 402,000 | 16 x 20,919 + 57,770 = 392,474 | stc_tile-04, stc_core-15 (sign-off); release-1.1 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
 
-The bench's sign-off runs at both levels pass on the RTL. In the release run the tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included, and the top passes all 29 of its checks: setup and hold at every corner, electrical (no slew pin over the limit), DRC, LVS, routing, clocks (clock slew 48.7 ps at TT against 60, port skew 33.7 ps against 41.7), IR drop, power, gate-level simulation, equivalence and the record against runs/signoff.csv. Run stc_core-15's own sign-off run had failed only on the pending row of run stc_core-12's slew pin, which no longer failed and was removed before the release. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own checks ran on the release's routed layouts: routed floorplan and utilization of both levels, cell shares, scan shift through all 169 chains of the top, the four-state reset simulation and the IR sum (0.94% VDD, 1.70% VSS) pass; flat timing passes at FF (setup +179.5 ps, hold +0.2 ps on paths into tile (0,0), which missed by 2.3 ps in run stc_core-12) and misses hold at SS by 0.5 ps on the input path `op_act[336]`, for the difference of port-budget reference given above (a hold buffer beside the register in run stc_core-16 rerouted the input net shorter and made it -6.4 ps at FF; the buffers at the ports of run stc_core-17 left the net's wires alone, and flat hold there passes at +6.8 ps at SS and +0.1 ps at FF); the skew across both levels passes (34.9 ps at SS, 41.5 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.4 ps at FF); hold buffers take 7.48% of the cell area against 8%. On the hand-off views, `make check-views-lef` passes; `make check-views-timing` failed with the views of `write_timing_model` (69.6 ps at SS, 38.1 ps at FF) and passes with those of run stc_tile-05 on run stc_core-17's layouts (4.5 and 3.3 ps); the third ECO round no longer adds the 4 ps of hold uncertainty at the tiles' inputs that was set for the old views' error.
+The bench's sign-off runs at both levels pass on the RTL. The release-1.1 run (runs/release-1.1.rst) gives the same sign-off and own-check figures as below on the layouts of run stc_core-17, with flat hold +6.8 ps at SS and +0.1 ps at FF. In the release-1.0 run the tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included, and the top passes all 29 of its checks: setup and hold at every corner, electrical (no slew pin over the limit), DRC, LVS, routing, clocks (clock slew 48.7 ps at TT against 60, port skew 33.7 ps against 41.7), IR drop, power, gate-level simulation, equivalence and the record against runs/signoff.csv. Run stc_core-15's own sign-off run had failed only on the pending row of run stc_core-12's slew pin, which no longer failed and was removed before the release. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own checks ran on the release's routed layouts: routed floorplan and utilization of both levels, cell shares, scan shift through all 169 chains of the top, the four-state reset simulation and the IR sum (0.94% VDD, 1.70% VSS) pass; flat timing passes at FF (setup +179.5 ps, hold +0.2 ps on paths into tile (0,0), which missed by 2.3 ps in run stc_core-12) and misses hold at SS by 0.5 ps on the input path `op_act[336]`, for the difference of port-budget reference given above (a hold buffer beside the register in run stc_core-16 rerouted the input net shorter and made it -6.4 ps at FF; the buffers at the ports of run stc_core-17 left the net's wires alone, and flat hold there passes at +6.8 ps at SS and +0.1 ps at FF); the skew across both levels passes (34.9 ps at SS, 41.5 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.4 ps at FF); hold buffers take 7.48% of the cell area against 8%. On the hand-off views, `make check-views-lef` passes; `make check-views-timing` failed with the views of `write_timing_model` (69.6 ps at SS, 38.1 ps at FF) and passes with those of run stc_tile-05 on run stc_core-17's layouts (4.5 and 3.3 ps); the third ECO round no longer adds the 4 ps of hold uncertainty at the tiles' inputs that was set for the old views' error.
 
 ## Layout of the repository
 
@@ -58,6 +59,6 @@ The flow uses the installed OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 
 
 `make ci` is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement, `signoff run --early` on the placed tile and on the synthesized top, the floorplan and scan checks (each also on a spoiled input, where it must fail), the four-state reset simulation and the cell-share check. It takes about 15 to 20 minutes.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff run` on the tile and then on the top, and then the project's own checks on the routed layouts: routed utilization and floorplan, cell shares, scan shift through every chain of the top, the four-state reset simulation, flat timing with the skew across both levels, and the IR sum, and `make report-eco-moved` compares the untouched nets' extracted capacitance before and after each ECO round. Every step runs even after another fails, and the command fails at the end if a sign-off run or an own check failed. `SIGNOFF_CORES` sets the sign-off command's threads (6 by default; the release ran 12). From a clean clone at commit c820bc9 it took 264 minutes on this machine's 15 cores (the tile 16, the top's base layout 80, its three ECO rounds 48, 42 and 28, the two sign-off runs 4 and 26, the own checks 20); the recipe of that commit ended with status 0 in spite of the flat-timing failure, since it judged only the two sign-off verdicts, and has been changed since. `make handoff` collects the views for integration (doc/integration.rst), and `make check-views-lef` and `make check-views-timing` hold them against the routed layouts.
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on the tile and then on the top, and then the project's own checks on the routed layouts: routed utilization and floorplan, cell shares, scan shift through every chain of the top, the four-state reset simulation, flat timing with the skew across both levels, and the IR sum, and `make report-eco-moved` compares the untouched nets' extracted capacitance before and after each ECO round. Every step runs even after another fails, and the command fails at the end if a sign-off run or an own check failed. `SIGNOFF_CORES` sets the sign-off command's threads (6 by default; the release ran 12). From a clean clone at commit b1b0dc5 it took 279 minutes on this machine's 15 cores, beside other work (the tile 13, the top's base layout 67, its three ECO rounds 46, 47 and 38, the sign-off runs and own checks 68), and exited 0; at commit c820bc9 it had taken 264 (the tile 16, the top's base layout 80, its three ECO rounds 48, 42 and 28, the two sign-off runs 4 and 26, the own checks 20); the recipe of that commit ended with status 0 in spite of the flat-timing failure, since it judged only the two sign-off verdicts, and has been changed since. `make handoff` collects the views for integration (doc/integration.rst), and `make check-views-lef` and `make check-views-timing` hold them against the routed layouts.
 
 Other targets: `make stc_tile-final-views`, `make stc_core-place`, `make stc_core-final`. A stage runs again when the content of its inputs changes, so `build/` may be kept between checkouts.
