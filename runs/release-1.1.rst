@@ -44,7 +44,7 @@ From the run's log:
 
 The lock check is not applicable in the clone, which has no locked limits beside it; CI and the working checkout compare them. The record check compares against runs/signoff.csv of the release-1.0 run and passes. DRC ran on the windows that the command samples, 36 of the tile's 64 and 320 of the top's 1,600, so the rest of each layout was not checked by DRC. The mutation check names the same three reset-copy survivors as before (doc/design_review.rst).
 
-With ``--release`` (the release bars, nothing open), in the clone on the same build at 6 threads, beside a CI run: the tile gives ``SIGNOFF PASS stc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults``. The top's run was stopped during its DRC check, about 55 minutes in, to land within the session, after parasitics, electrical, slack, corners, gatesim, power, lvs, ir, rtl, mutants and the other checks before DRC had passed; it gave no verdict, so the top has no ``--release`` result in this run.
+With ``--release`` (the release bars, nothing open), in the clone on the same build at 6 threads, beside a CI run: the tile gives ``SIGNOFF PASS stc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults``. The top's run was stopped during its DRC check, about 55 minutes in, to land within the session, after 25 checks had passed (frozen, rebuilt, lock and antenna not applicable) and before DRC and the record check had run; it gave no verdict, so the top has no ``--release`` result in this run.
 
 Own checks
 ----------
