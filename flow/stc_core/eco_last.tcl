@@ -108,9 +108,19 @@ repair_design -slew_margin 20 -cap_margin 20
 # before and after it, at the end of net6985, 151 um of wire from the
 # BUFx12f input buffer of op_act[527]. Each load pin still over its limit gets
 # a buffer of its own halfway along the line from its net's driver.
+#
+# The pins within 20 ps under the limit get one too, since the round's route
+# changes the extracted load of nets that it does not touch: in the release-1.2
+# run, net3442 (from the buffer at op_act[795]), which this round did not
+# touch, came out at 34.2 fF instead of 32.2 fF, and its load place12169/A went
+# from under the limit to 326.4 ps. For the report, the design's limit is set
+# 20 ps under the worst pin's limit, and set back to that limit after it.
+set slew_limit [sta::max_slew_check_limit]
+set_max_transition [expr {$slew_limit - 20.0}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
 set slew_buffers 0
 foreach line [split $slew_report \n] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {

@@ -9,13 +9,21 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(STC_CORE_ECO_SOURCE)
 set target_dir $::env(RESULTS_DIR)
 read_db $source_dir/6_final.odb
+# The parasitics come before the constraints, as in the final stage's timing
+# and in sign-off: the SDC takes the port budgets from the register nearest
+# the mean clock arrival (at_mean_arrival), which it picks when it is read.
+# Read ahead of the parasitics, the SDC picked that register on unextracted
+# wires, and on the second round's layout of the release-1.2 run the ECO's
+# reference arrived 8.6 ps later at FF than the final stage's (314.7 against
+# 306.1 ps), so that the third round read op_act[198] at +2.3 ps of hold where
+# the final stage read -6.3 ps.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/stc_core/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
-}
 # Routed nets are timed as extracted. Each net that the ECO makes or changes is
 # estimated from placement: with the extracted parasitics alone the repair
 # timed new nets without wire (EST-0027), so long nets that it split still
