@@ -12,7 +12,11 @@ the two arcs carry the values of a mode, clock_to_output, that the view
 defines; a timer with every mode enabled, its default, takes the latest of the
 two for setup and the earliest for hold. Each output's capacitance becomes 0,
 since the arcs hold the tile's own wire to the pin and a timer adds an output
-pin's capacitance to the load of the net.
+pin's capacitance to the load of the net. Each input gets the cell libraries'
+slew limit of 320 ps, which every cell pin behind it has, so that the top's
+repair and sign-off hold the wires into the tile to it: write_timing_model
+writes no limit, and OpenSTA does not apply a library's
+default_max_transition to a macro's inputs.
 """
 import argparse
 import re
@@ -28,6 +32,8 @@ class ViewError(Exception):
 # output line then has slew max rise, max fall, min rise, min fall.
 MAX_RISE, MAX_FALL, MIN_RISE, MIN_FALL = range(4)
 SLEW = 4
+# The max_transition of the platform's cell pins at every corner (ps).
+SLEW_LIMIT_PS = 320.0
 
 
 def read_tables(paths):
@@ -110,7 +116,16 @@ def rewrite(text, header, inputs, outputs):
     anchor = "  lu_table_template(template_1)"
     if text.count(anchor) != 1:
         raise ViewError("the view has no single lu_table_template(template_1)")
+    if "max_transition" in text:
+        raise ViewError("the view already has a slew limit")
+    if text.count('  time_unit                      : "1ps";\n') != 1:
+        raise ViewError("the view's time unit is not a single 1ps")
     text = text.replace(anchor, templates + anchor, 1)
+    # The supply pins, which the view lists as inputs, get none.
+    text, limited = re.subn(r'(\n    pin\("(?!VDD"|VSS")[^"]+"\) \{\n      direction : input;\n)',
+                            rf"\g<1>      max_transition : {SLEW_LIMIT_PS:.1f};\n", text)
+    if limited != len(inputs) + 1:
+        raise ViewError(f"{limited} input pins got a slew limit, not the {len(inputs)} inputs and the clock")
     cell = '  cell ("stc_tile") {\n'
     if text.count(cell) != 1:
         raise ViewError("the view has no single cell stc_tile")
