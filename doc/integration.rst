@@ -28,7 +28,7 @@ Views
    * - ``stc_tile/stc_tile.lef``
      - abstract of the tile, M1 to M6 blocked over the whole tile, VDD and VSS on its M6 straps
    * - ``stc_tile/stc_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views of the tile at SS, TT and FF, each written in separate sessions with only that corner loaded; checks with the tile's derates over clock and data slew, and the latest and earliest clock-to-output of each output
+     - timing views of the tile at SS, TT and FF, each written in separate sessions with only that corner loaded; checks with the tile's derates over clock and data slew, the latest and earliest clock-to-output of each output, and a slew limit of 320 ps on each input
    * - ``stc_tile/stc_tile.gds``, ``.v``, ``.spef``
      - layout, routed netlist and parasitics of the tile, for flat timing
    * - ``stc_tile/stc_tile_func.sdc``, ``stc_tile_shift.sdc``, ``stc_tile_scan_*.csv``
@@ -327,7 +327,7 @@ The timing check allows 5 ps between the two, because the routed ECO repairs hol
 
 On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. It also passes on the layouts of the release run and of run stc_core-17.
 
-With the views of run stc_tile-05 (runs/stc_tile-05-views.rst) on the layouts of run stc_core-17, the check passes at both corners: the largest difference is 4.5 ps at SS and 3.3 ps at FF, both for hold at ``d_out_valid``, and the worst slack of each group differs by at most 1.6 ps. With the views that ``write_timing_model`` gave alone, the same check reads 69.6 ps at SS (``a_in_data[94]`` of tile (0,3), setup) and 38.1 ps at FF (``w_out_data[108]`` of tile (3,1), hold), and the worst tile-to-tile hold at FF reads +16.6 ps through the views against +7.6 ps flat. The causes, each found on a named pin, and what the flow does about them:
+With the views of run stc_tile-05 (runs/stc_tile-05-views.rst) on the layouts of run stc_core-17, the check passes at both corners: the largest difference is 4.5 ps at SS and 3.3 ps at FF, both for hold at ``d_out_valid``, and the worst slack of each group differs by at most 1.6 ps. On the release-1.2 layouts, whose top was built against these views, it reads the same 4.5 and 3.3 ps. With the views that ``write_timing_model`` gave alone, the same check reads 69.6 ps at SS (``a_in_data[94]`` of tile (0,3), setup) and 38.1 ps at FF (``w_out_data[108]`` of tile (3,1), hold), and the worst tile-to-tile hold at FF reads +16.6 ps through the views against +7.6 ps flat. The causes, each found on a named pin, and what the flow does about them:
 
 - ``write_timing_model`` ignores ``set_timing_derate``, so its checks lost the 5% derates on the tile's own clock tree and paths, about 18 ps at SS and 10 ps at FF, optimistic for setup and hold. The checks are now timed on the tile with its derates.
 - Its checks were single figures at 0 ps of data slew and an ideal clock edge. They are now tables over the clock pin's slew (5 to 120 ps) and the data pin's slew (5 to 400 ps). At ``a_in_data[94]`` the hold check at SS falls from 129.8 ps at 5 ps of slew to 88.8 ps at 200 ps.
@@ -346,19 +346,9 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-Both levels pass the sign-off command, and every own check of ``make signoff`` passes, in the release-1.1 run, one ``make signoff`` from a clean checkout at commit b1b0dc5 (runs/release-1.1.rst), whose layouts are those of runs stc_tile-04 and stc_core-17; the release-1.0 run (commit c820bc9, layouts of run stc_core-15) had missed flat hold at SS by 0.5 ps. The tile's views of that commit are those of ``write_timing_model`` alone. The views that the flow writes since run stc_tile-05 agree with flat timing on these layouts, but the top closes against the views and has not yet been built against the new ones. The design is therefore not signed off as a whole. The open item is listed with its figure in the pending list of the sign-off configuration:
+The last clean-checkout build, the release-1.2 run (one ``make signoff`` at commit 02c93d8, runs/release-1.2.rst), is the first whose top was built against the tile views that the flow writes from the tile's own timing. The tile passes the sign-off command. The top fails it: setup passes (+10.2 ps at SS) and hold passes at SS and TT, but hold misses by 3.0 ps at FF at four operand inputs, one pin is 6.3 ps over the slew limit, and the record check fails on the top's cell area; flat timing fails hold at FF on the same inputs. Both view checks pass on that layout (the views agree with flat timing to 4.5 ps at SS and 3.3 ps at FF at the tile pins). The misses come from the routed ECO's reading of the port budgets, which the flow fixes since commit 81d3c44; the third round of that commit, run on release-1.2's second-round layout (run stc_core-19), gives SIGNOFF PASS for the top with hold +1.6 ps at FF, and passes flat timing with +1.4 ps at FF; its figures are now the record in runs/signoff.csv. The release-1.1 run (commit b1b0dc5, runs/release-1.1.rst) passed the sign-off command at both levels and every own check, with the views of ``write_timing_model`` alone, which differ from flat timing by up to 69.6 ps at SS and 38.1 ps at FF. No build of the current flow has run, so the design is not signed off, and no item is on the pending list of the sign-off configuration.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Where
-   * - tile views
-     - 4.5 ps at SS and 3.3 ps at FF against flat timing at the tile's pins with the views of run stc_tile-05 on run stc_core-17's layouts, within the 5 ps allowed (69.6 and 38.1 ps with the views of ``write_timing_model`` alone)
-     - no top has yet been built against these views, so the item stays open until one passes the check
-
-Setup and hold pass in the sign-off at every corner (setup +11.0 ps at SS, hold +6.8 ps at SS and +4.7 ps at FF in run stc_core-17 and the release-1.1 run; hold +0.3 ps at FF through the views of run stc_tile-05), and no pin is over the slew limit. The clock slew, port skew, ``aclk`` balance (9.6 ps), skew across both levels (34.9 ps at SS and 41.5 ps at FF over the register pairs that a path joins), neighbouring tile clock pins (2.4 ps at FF), flat timing (hold +6.8 ps at SS; at FF top-to-tile hold +0.1 ps, tile-to-tile hold +24.3 ps) and the hold-buffer share (7.48%) pass in run stc_core-17. Flat hold at SS missed by 0.5 ps in the release run, on the input path ``op_act[336]``, whose port budget flat timing counts from a reference 5.9 ps earlier at SS than the one that this note gives.
+Until commit 2fa3964, the tile views gave the tile's inputs no slew limit, and OpenSTA applies no library default to a macro's inputs, so neither the top's repair nor the sign-off's electrical check read the wires into the tiles against one. With the limit in the views, the release-1.2 layout has 10 tile inputs over 320 ps at SS (the activation inputs of tile (0,3), worst ``a_in_data[193]`` at 447.4 ps) and the release-1.1 layout one (325.0 ps). The views that the flow writes now carry 320 ps on each input.
 
 Parts of the layout were not checked, each for the reason given:
 
@@ -367,4 +357,4 @@ Parts of the layout were not checked, each for the reason given:
 - ASAP7 has no antenna rules, and antennas were not checked.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.
 - The static drop was computed with ideal supplies at the bump sites, and no dynamic drop was computed.
-- The sign-off of the top times the tiles through their Liberty views. With the views of run stc_tile-05 they agree with flat timing to 4.5 ps at SS and 3.3 ps at FF at the tile pins on run stc_core-17's layouts, in the ``func`` mode; ``shift`` was not compared.
+- The sign-off of the top times the tiles through their Liberty views. The views agree with flat timing to 4.5 ps at SS and 3.3 ps at FF at the tile pins on the release-1.2 layouts and on run stc_core-17's, in the ``func`` mode; ``shift`` was not compared.

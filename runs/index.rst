@@ -276,3 +276,23 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,910 of its own
      - b1b0dc5
+   * - :doc:`release-1.2`
+     - stc_core
+     - ``make signoff`` from a clean clone: the top built against the views of run stc_tile-05; SIGNOFF PASS for the tile, SIGNOFF FAIL for the top on hold at FF (four operand inputs), one slew pin and the record; both view checks pass
+     - +10.2
+     - 0
+     - -3.0 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,822 of its own
+     - 02c93d8
+   * - :doc:`stc_core-19-reference`
+     - stc_core
+     - third ECO round with the parasitics read before the SDC, on release-1.2's second-round layout (trial): SIGNOFF PASS for the top (record written, not compared), flat timing passes
+     - +10.2
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,827 of its own
+     - 81d3c44

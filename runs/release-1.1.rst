@@ -90,3 +90,8 @@ Result
 Both levels give SIGNOFF PASS from a clean clone, every own check of ``make signoff`` passes, and the command exits 0; the layouts are those of runs stc_tile-04 and stc_core-17. Flat hold at FF is thin: +0.1 ps, into tile (0,0) from ``u_operand_skew.g_row[0].data_stage[14]``.
 
 The design is not signed off as a whole. The top's sign-off times the tiles through the views of this commit, which differ from flat timing by up to 69.6 ps at SS and 38.1 ps at FF at the tile pins (``views_timing``). The views written since commit 71c8935 agree to 4.5 and 3.3 ps on these layouts, and the top's timing sign-off through them passes (hold +0.3 ps at FF, on the path above). The top closes against the views, so the flow of that commit rebuilds the top from its first stage, and commit c85266c also changes the third ECO round's hold repair at the tiles; no run of that flow has been made. The next release run is that one.
+
+Found later
+-----------
+
+The tile views of this commit give the tile's inputs no slew limit, so neither the top's repair nor the sign-off's electrical check read the wires into the tiles against one. Read with views that carry the cell pins' 320 ps on each input (commit 2fa3964, runs/release-1.2.rst), this run's top layout has one tile input over the limit: ``a_in_data[94]`` of tile (0,3) at 325.0 ps at SS. The sign-off's "no pin over the slew limit" above does not include the tiles' inputs.
