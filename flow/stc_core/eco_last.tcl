@@ -1,6 +1,8 @@
-# ROUTED ECO, THIRD ROUND
-# Repairs the few paths that the second round's route left short, on its
-# extracted layout, and changes no clock net. In run stc_core-11 the second
+# ROUTED ECO, THIRD AND FOURTH ROUNDS
+# Repairs the few paths that the round before left short, on its extracted
+# layout. It changes no clock net but the last wire to a register alone at the
+# end of a long clock wire. The fourth round runs this script again on the
+# third round's layout (flow/stc_core/rules.mk). In run stc_core-11 the second
 # round's route, with the untouched nets inside their old guides, left 5 setup
 # endpoints in the pruning unit (-11.7 ps), one hold endpoint at SS (-3.5 ps,
 # op_act[490]) and one pin 2.2 ps over the slew limit
@@ -20,9 +22,9 @@
 #   same path (-31.9 ps at SS). The repair had timed that net on a placement
 #   estimate once a load changed.
 #
-# Reads the final database of the eco2 variant and writes 5_route.odb and
-# 5_route.sdc of the eco3 variant, from which the flow's final stage and GDS
-# run again.
+# Reads the final database of the variant in STC_CORE_ECO_SOURCE (eco2 for the
+# third round, eco3 for the fourth) and writes 5_route.odb and 5_route.sdc of
+# its own variant, from which the flow's final stage and GDS run again.
 source flow/stc_core/eco_open.tcl
 
 # SETUP BY THRESHOLD-VOLTAGE SWAPS
@@ -94,6 +96,49 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   utl::info FLW 978 [format "ECO: setup pass %d: %d endpoints under 10 ps, %d cells one flavour faster; WNS %.1f to %.1f ps at SS on the extracted wires." \
     $pass [llength $ends] $swapped $wns $after]
   if {$swapped == 0} break
+}
+
+# REGISTERS ALONE AT THE END OF A LONG CLOCK WIRE
+# The first round (eco.tcl) splits each band leaf whose registers see more
+# than 55 ps of clock slew at SS, if it drives at least 4 registers. A register
+# alone at the end of a long clock wire is left as it is. In the release-1.3
+# run the tree builder hung prune_out_valid 168 um from its south-band leaf.
+# The clock tree stage's repair_design split that wire with two buffers
+# (max_length12913, wire12912), whose last wire, 81 um, put the register's
+# clock pin at 87.3 ps at SS. Sign-off read 85.2 ps at TT, against 60.
+# u_clk_reset.sync_first (73.0 ps, behind wire12908) and
+# u_clk_reset.rst_n_copies[11] (63.9 ps) were the other two such pins.
+# Each register clock pin over 55 ps at SS on a net with fewer than 4
+# registers gets a BUFx4 of its own beside it, as the first round does for the
+# registers hung on trunk nets. The long wire then ends at the buffer's input,
+# which the data limit holds. The register's clock comes one buffer later,
+# which the hold repair below times. This comes after the swap passes, since
+# it splits a net.
+set clock_sinks 0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+  set slew [get_property $pin slew_max_rise]
+  if {$slew <= 55.0} continue
+  set net [get_nets -of_objects $pin]
+  set count 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {[dict exists $registers [get_full_name [get_cells -of_objects $load]]]} {
+      incr count
+    }
+  }
+  if {$count >= 4} {
+    utl::warn FLW 916 [format "ECO: %s at %.1f ps of clock slew shares its net with %d registers, and keeps it." \
+      [get_full_name $pin] $slew $count]
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  insert_buffer -net [get_full_name $net] -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name eco_clock_sink_[incr clock_sinks] -net_name eco_clock_sink
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  [sta::sta_to_db_inst $buffer] setLocation [expr {$x - 500}] $y
+  utl::info FLW 915 [format "ECO: %s at %.1f ps of clock slew: %s beside it, %.1f ps after." \
+    [get_full_name $pin] $slew [get_full_name $buffer] [get_property $pin slew_max_rise]]
 }
 
 # SLEW AND HOLD

@@ -151,18 +151,30 @@ endef
 # extracted layout (eco_last.tcl), with no trim and no clock change: setup by
 # threshold-voltage swaps alone, then slew and hold. It keeps the wires of
 # every net that it does not touch, and a swapped cell's nets count as
-# untouched. Its layout is the top's last, which the sign-off, the routed
-# checks and the hand-off read.
-STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco3
-.PHONY: stc_core-eco1 stc_core-eco2 stc_core-eco
+# untouched.
+#
+# A fourth round runs the third round's script again on the third round's
+# extracted layout. The route of each round still moves some nets that it
+# does not touch, where they pass the pins of its new cells. In the
+# release-1.3 run the third round's route took net3508, an untouched operand
+# input wire of 142 um beside the nets of its slew buffers, from 28.0 to
+# 35.4 fF, and its load place12334/A from 230.5 to 329.0 ps, over the limit
+# of 320. Only a reading after the route finds such a change. The fourth
+# round's layout is the top's last, which the sign-off, the routed checks and
+# the hand-off read.
+STC_CORE_ECO_RESULTS := $(STC_CORE_WORK)/results/asap7/stc_core/eco4
+.PHONY: stc_core-eco1 stc_core-eco2 stc_core-eco3 stc_core-eco
 stc_core-eco1: stc_core-final
 	$(call stc_core_eco,eco,base,5,flow/stc_core/eco.tcl)
 
 stc_core-eco2: stc_core-eco1
 	$(call stc_core_eco,eco2,eco,5,flow/stc_core/eco_data.tcl)
 
-stc_core-eco: stc_core-eco2
+stc_core-eco3: stc_core-eco2
 	$(call stc_core_eco,eco3,eco2,5,flow/stc_core/eco_last.tcl)
+
+stc_core-eco: stc_core-eco3
+	$(call stc_core_eco,eco4,eco3,5,flow/stc_core/eco_last.tcl)
 
 # What each ECO round moved: the extracted capacitance of the nets that it did
 # not touch, before and after it (scripts/eco_moved.py). A report, not a check:
@@ -177,3 +189,5 @@ report-eco-moved: stc_core-eco
 	  $(STC_CORE_REPORTS_ROOT)/eco2/6_eco_touched_nets.txt $(STC_CORE_REPORTS_ROOT)/eco2/6_eco_moved.rpt
 	python3 scripts/eco_moved.py $(STC_CORE_RESULTS_ROOT)/eco2/6_final.spef $(STC_CORE_RESULTS_ROOT)/eco3/6_final.spef \
 	  $(STC_CORE_REPORTS_ROOT)/eco3/6_eco_touched_nets.txt $(STC_CORE_REPORTS_ROOT)/eco3/6_eco_moved.rpt
+	python3 scripts/eco_moved.py $(STC_CORE_RESULTS_ROOT)/eco3/6_final.spef $(STC_CORE_RESULTS_ROOT)/eco4/6_final.spef \
+	  $(STC_CORE_REPORTS_ROOT)/eco4/6_eco_touched_nets.txt $(STC_CORE_REPORTS_ROOT)/eco4/6_eco_moved.rpt
