@@ -346,7 +346,17 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-The last clean-checkout build, the release-1.2 run (one ``make signoff`` at commit 02c93d8, runs/release-1.2.rst), is the first whose top was built against the tile views that the flow writes from the tile's own timing. The tile passes the sign-off command. The top fails it: setup passes (+10.2 ps at SS) and hold passes at SS and TT, but hold misses by 3.0 ps at FF at four operand inputs, one pin is 6.3 ps over the slew limit, and the record check fails on the top's cell area; flat timing fails hold at FF on the same inputs. Both view checks pass on that layout (the views agree with flat timing to 4.5 ps at SS and 3.3 ps at FF at the tile pins). The misses come from the routed ECO's reading of the port budgets, which the flow fixes since commit 81d3c44; the third round of that commit, run on release-1.2's second-round layout (run stc_core-19), gives SIGNOFF PASS for the top with hold +1.6 ps at FF, and passes flat timing with +1.4 ps at FF; its figures are now the record in runs/signoff.csv. The release-1.1 run (commit b1b0dc5, runs/release-1.1.rst) passed the sign-off command at both levels and every own check, with the views of ``write_timing_model`` alone, which differ from flat timing by up to 69.6 ps at SS and 38.1 ps at FF. No build of the current flow has run, so the design is not signed off, and no item is on the pending list of the sign-off configuration.
+The last clean-checkout build is the release-1.3 run (one ``make signoff`` at commit 508048c, runs/release-1.3.rst). It is the first full build with the routed ECO's corrected reading of the port budgets and the tile views' input slew limit.
+
+- The tile passes the sign-off command.
+- The top's timing passes at every corner: setup +5.8 ps at SS, hold +1.7 ps at FF.
+- The top fails the sign-off command on three checks:
+  - one data pin over the slew limit (329.0 ps against 320);
+  - two register clock pins over the 60 ps clock slew limit at TT (worst ``prune_out_valid``, 85.2 ps);
+  - the record of its cell area.
+- The own check of hold buffers fails: 8.26% of the top's cell area against 8%.
+
+Since commit 74c0623 the flow answers the two slew misses with a fourth ECO round and with a buffer at the clock pin of each register alone at the end of a long clock wire. No full run of that commit has been made. The release-1.1 run (commit b1b0dc5, runs/release-1.1.rst) passed the sign-off command at both levels and every own check, with the views of ``write_timing_model`` alone. The design is therefore not signed off, and no item is on the pending list of the sign-off configuration.
 
 Until commit 2fa3964, the tile views gave the tile's inputs no slew limit, and OpenSTA applies no library default to a macro's inputs, so neither the top's repair nor the sign-off's electrical check read the wires into the tiles against one. With the limit in the views, the release-1.2 layout has 10 tile inputs over 320 ps at SS (the activation inputs of tile (0,3), worst ``a_in_data[193]`` at 447.4 ps) and the release-1.1 layout one (325.0 ps). The views that the flow writes now carry 320 ps on each input.
 

@@ -296,3 +296,23 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 16 tiles and 7,827 of its own
      - 81d3c44
+   * - :doc:`release-1.3`
+     - stc_core
+     - ``make signoff`` from a clean clone: the first full run with the ECO's corrected port-budget reference and the tile views' input slew limit; SIGNOFF PASS for the tile; SIGNOFF FAIL for the top on one data slew pin, two register clock pins over the clock slew limit and the record of its cell area, with its timing passing at every corner; hold buffers 8.26% of the top's cell area
+     - +5.8
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,992 of its own
+     - 508048c
+   * - :doc:`stc_core-20-fourth-round`
+     - stc_core
+     - fourth ECO round (the third round's script again, with buffers at the clock pins of lone registers) on release-1.3's third-round layout (trial): 3 clock and 2 slew buffers placed; the detailed route was stopped in its third iteration with 83 violations left, so no routed figures
+     - -
+     - -
+     - -
+     - -
+     - 83 (stopped)
+     - -
+     - 74c0623

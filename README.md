@@ -2,34 +2,60 @@
 
 Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerator. It computes an 8x8 FP32 block C = W x A over a reduction depth of 256 to 4,096, with compressed OCP E4M3 weights (two nonzeros in every group of four, 2-bit indices) and dense E4M3 activations, exact 50-bit accumulation and one FP32 rounding. A pruning unit turns dense 4x4 weight blocks into transposable 2:4 form. The core is built in ASAP7 at 1.2 GHz as 16 copies of the hardened tile `stc_tile` in a 4x4 array under the control top `stc_core`, which holds the AXI4-Lite registers, sequencer, skew registers, converters and the pruning unit.
 
-![stc_core routed, after the ECO](runs/pictures/release-1.2-stc_core.png)
+![stc_core routed, after the ECO](runs/pictures/release-1.3-stc_core.png)
 
-The picture is the routed top of the release-1.2 run (runs/release-1.2.rst) after its three ECO rounds (394.47 um square): the 16 tiles, the weight skew registers in the west band (red), the activation skew registers in the north band (orange), the pruning unit in the south-west (yellow), the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue), the result stage in the east band (violet), and the hold buffers (pink), most of them along the west edge behind the operand pins.
+The picture shows the routed top of the release-1.3 run (runs/release-1.3.rst) after its third ECO round, 394.47 um square. Its colours:
 
-**Status: not signed off.** The last release run, release-1.2 (runs/release-1.2.rst), one `make signoff SIGNOFF_CORES=12` from a clean clone of commit 02c93d8 with `build/` empty (242 minutes), built the top for the first time against the tile views that the flow writes from the tile's own timing. The tile gives SIGNOFF PASS. The top gives SIGNOFF FAIL: setup passes (+10.2 ps at SS) and hold passes at SS and TT, but hold misses at FF by 3.0 ps at four operand inputs, one pin is 6.3 ps over the slew limit, and the record check fails on the top's cell area, 175 um2 under runs/signoff.csv; flat timing of both levels fails hold at FF on the same inputs. Every other own check passes (hold buffers 6.55% of the top's cell area, skew across both levels 32.7 ps at FF, neighbouring tile clock pins 3.4 ps), and both view checks pass on that layout: the views agree with flat timing to 4.5 ps at SS and 3.3 ps at FF, within the 5 ps of `make check-views-timing`. The misses came from the routed ECO: its rounds read the SDC before the extracted parasitics, so the port budgets' reference register was picked on unextracted wires and arrived 8.6 ps later at FF than in sign-off, and the third round did not buffer a pin just under the slew limit that its route then pushed over. Commit 81d3c44 fixes both; run stc_core-19, the third round of that commit on release-1.2's second-round layout, gives SIGNOFF PASS for the top with hold +1.6 ps at FF, and passes flat timing; its figures are now the record in runs/signoff.csv. After the run, the tile views were found to give the tile's inputs no slew limit, so that no check read the wires into the tiles: with the limit that commit 2fa3964 adds to the views, the release-1.2 layout has 10 tile inputs over 320 ps (worst 447.4 ps) and the layout of the release-1.1 run (commit b1b0dc5, runs/release-1.1.rst, SIGNOFF PASS at both levels with the views of `write_timing_model` alone) has one (325.0 ps). No full build of the current flow has run. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
+- the 16 tiles;
+- the weight skew registers in the west band (red);
+- the activation skew registers in the north band (orange);
+- the pruning unit in the south-west (yellow);
+- the sequencer, AXI slave and event counters in the middle of the north edge (green, cyan, blue);
+- the result stage in the east band (violet);
+- the hold buffers (pink), most of them along the west edge behind the operand pins.
 
-The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan), built in run stc_core-06; since run stc_core-08 each tile pin has a final driver of its own, the pruning path's registers share the south band's tap, and the bands are balanced to the routed tile's own insertion delay. The routed ECO has three rounds. The first (flow/stc_core/eco.tcl) balances the band trees leaf by leaf on the extracted parasitics, splits the leaves whose clock slew is high, and repairs slew, setup and hold. The second (flow/stc_core/eco_data.tcl) changes no clock net: on the first round's extracted layout it removes the input ports' surplus hold buffers, read from their extracted delays (flow/stc_core/input_trim.tcl), and repairs the data paths again. The third (flow/stc_core/eco_last.tcl) repairs what the second round's route left: setup by threshold-voltage swaps alone, timed on the extracted wires after each pass, then slew and hold. Each round routes the top again, but every net that it did not touch keeps its global-route guides and every untouched clock net its wires (flow/stc_core/eco_close.tcl); the third round keeps the wires of every untouched net, and a cell that changed flavour only leaves its nets untouched, since the flavours share their layout. In run stc_core-09, which routed every net from new guides, untouched paths moved by up to 35 ps; in run stc_core-11, 1,230 of 64,280 untouched nets changed capacitance by more than 0.5 fF in the second round, at most by 13.2 fF; in run stc_core-15's third round, 39 of 65,636 (`make report-eco-moved`). Its setup slack after routing, +11.0 ps, is the one that its last pass read (+10.9 ps); runs stc_core-12 to -14, which let the repair resize cells and swap pins, came out at +1.7, -25.1 and -31.9 ps on the same path.
+**Status: not signed off.** The last release run is release-1.3 (runs/release-1.3.rst): one `make signoff SIGNOFF_CORES=12` from a clean clone of commit 508048c, with `build/` empty. It is the first full build with the ECO's corrected port-budget reference (commit 81d3c44) and the tile views' input slew limit (commit 2fa3964).
+
+- The tile gives SIGNOFF PASS.
+- The top's timing passes at every corner: setup +5.8 ps at SS, hold +1.7 ps at FF. The four FF hold misses of release-1.2 are gone.
+- The top still gives SIGNOFF FAIL on three checks:
+  - one data pin at 329.0 ps against the 320 ps slew limit. The third ECO round's route moved an untouched operand input wire beside its own slew buffers, from 230.5 to 329.0 ps.
+  - two register clock pins over the 60 ps clock slew limit at TT (worst `prune_out_valid`, 85.2 ps). The register hangs alone at the end of an 81 um clock wire, which the first round's leaf split does not reach.
+  - the record of its cell area, 7,992.2 um2 against 7,826.6 +-157.
+- The own check of hold buffers fails: 8.26% of the top's cell area against 8%. There are 9,061 buffers, against 7,035 in run stc_core-19. The rise follows the corrected reference, since the second round's trim now removes 1,317 buffers instead of 2,362.
+- Flat timing of both levels passes at SS and FF: hold +5.2 and +1.7 ps, skew across both levels 46.9 and 41.1 ps, neighbouring tile clock pins 2.4 ps. So do the floorplan, scan, four-state reset and SLVT checks.
+
+Two flow changes answer the slew misses:
+
+- a fourth ECO round runs the third round's script again on the third round's extracted layout;
+- both rounds give each register alone at the end of a long clock wire a buffer of its own.
+
+No full run has tested them yet. Trial run stc_core-20 ran the fourth round on release-1.3's layout but did not finish in the time available (runs/stc_core-20-fourth-round.rst). The hold-buffer share has no fix yet.
+
+The release-1.1 run (commit b1b0dc5, runs/release-1.1.rst) is the last in which both levels gave SIGNOFF PASS. It used the views of `write_timing_model` alone, which give the tile inputs no slew limit; with that limit its layout has one tile input at 325.0 ps. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
+
+The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan), built in run stc_core-06; since run stc_core-08 each tile pin has a final driver of its own, the pruning path's registers share the south band's tap, and the bands are balanced to the routed tile's own insertion delay. The routed ECO has four rounds. The first (flow/stc_core/eco.tcl) balances the band trees leaf by leaf on the extracted parasitics, splits the leaves whose clock slew is high, and repairs slew, setup and hold. The second (flow/stc_core/eco_data.tcl) changes no clock net: on the first round's extracted layout it removes the input ports' surplus hold buffers, read from their extracted delays (flow/stc_core/input_trim.tcl), and repairs the data paths again. The third (flow/stc_core/eco_last.tcl) repairs what the second round's route left: setup by threshold-voltage swaps alone, timed on the extracted wires after each pass, then the clock pins of registers alone at the end of a long clock wire, slew and hold. The fourth runs the same script on the third round's extracted layout, since each round's route still moves some untouched nets beside its new cells. Each round routes the top again, but every net that it did not touch keeps its global-route guides and every untouched clock net its wires (flow/stc_core/eco_close.tcl); the third round keeps the wires of every untouched net, and a cell that changed flavour only leaves its nets untouched, since the flavours share their layout. In run stc_core-09, which routed every net from new guides, untouched paths moved by up to 35 ps; in run stc_core-11, 1,230 of 64,280 untouched nets changed capacitance by more than 0.5 fF in the second round, at most by 13.2 fF; in run stc_core-15's third round, 39 of 65,636 (`make report-eco-moved`). Its setup slack after routing, +11.0 ps, is the one that its last pass read (+10.9 ps); runs stc_core-12 to -14, which let the repair resize cells and swap pins, came out at +1.7, -25.1 and -31.9 ps on the same path.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
 | core clock, tile | 1.2 GHz (833 ps), setup at SS | +4.5 ps routed, extracted | stc_tile-04, sign-off; release-1.1 |
-| core clock, top | 1.2 GHz, setup at SS | +10.2 ps after the third ECO round (release-1.2 and the trial run stc_core-19); +11.0 ps in run stc_core-17 and release-1.1; -21.7 ps in run stc_core-09 | release-1.2, stc_core-19, release-1.1, sign-off |
+| core clock, top | 1.2 GHz, setup at SS | +5.8 ps after the third ECO round (release-1.3); +10.2 ps in release-1.2 and run stc_core-19; +11.0 ps in release-1.1; -21.7 ps in run stc_core-09 | release-1.3, sign-off |
 | hold, tile | SS and FF | +12.2 ps SS, +7.8 ps FF | stc_tile-04, sign-off; release-1.1 |
-| hold, top | SS and FF | release-1.2: +6.5 ps SS, +3.1 ps TT, -3.0 ps FF (four operand inputs; flat timing -3.0 ps FF); trial run stc_core-19: +1.6 ps FF in the flow's timing, sign-off passes hold, flat timing +9.1 ps SS and +1.4 ps FF; release-1.1: +6.8 ps SS, +4.7 ps FF, flat +0.1 ps FF | release-1.2, stc_core-19, release-1.1, sign-off and `make check-flat-timing` |
+| hold, top | SS and FF | release-1.3: sign-off passes hold at every corner, +1.7 ps at FF; flat timing +5.2 ps SS, +1.7 ps FF; release-1.2: +6.5 ps SS, +3.1 ps TT, -3.0 ps FF (four operand inputs; flat timing -3.0 ps FF); trial run stc_core-19: +1.6 ps FF in the flow's timing, sign-off passes hold, flat timing +9.1 ps SS and +1.4 ps FF; release-1.1: +6.8 ps SS, +4.7 ps FF, flat +0.1 ps FF | release-1.3, release-1.2, stc_core-19, release-1.1, sign-off and `make check-flat-timing` |
 | tile timing views | within 5 ps of flat timing at the tile pins (the bound of `make check-views-timing`) | 4.5 ps SS, 3.3 ps FF on the release-1.2 top, the first built against them; 69.6 and 38.1 ps with those of `write_timing_model` alone (release-1.1) | `make check-views-timing` in the release-1.2 clone |
 | AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 9.6 ps after the `clk` registers' mean at SS (607.2 against 597.6 ps), flow timing on extracted parasitics; 74 ps in run stc_core-04 | stc_core-15 |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 20.2 ps; across both levels 32.6 ps SS, 32.7 ps FF (release-1.2; 34.9 and 41.5 ps in release-1.1), over the register pairs that a path joins, at nominal latency | stc_tile-04, `make check-flat-timing`; release-1.2 |
-| neighbour tile clock pins | 15 ps at FF | 3.4 ps at FF (release-1.2; 2.4 ps in release-1.1, 55.0 ps in run stc_core-04) | `make check-flat-timing`; release-1.2 |
-| hold buffers | under 8% of cell area | tile 1.81%; top 6.55% (release-1.2; 7.48% in release-1.1) | `make check-cells-routed`; release-1.2 |
-| SLVT share | at most 28% of cells | tile 23.1%, top 5.4% (release-1.2; 5.0% in release-1.1) | `make check-cells-routed`; release-1.2 |
+| skew | 100 ps across the hierarchy | tile 20.2 ps; across both levels 46.9 ps SS, 41.1 ps FF (release-1.3; 32.6 and 32.7 ps in release-1.2), over the register pairs that a path joins, at nominal latency | stc_tile-04, `make check-flat-timing`; release-1.3 |
+| neighbour tile clock pins | 15 ps at FF | 2.4 ps at FF (release-1.3; 3.4 ps in release-1.2, 55.0 ps in run stc_core-04) | `make check-flat-timing`; release-1.3 |
+| hold buffers | under 8% of cell area | tile 1.81%; top 8.26%, over the limit (release-1.3; 6.55% in release-1.2, 7.48% in release-1.1) | `make check-cells-routed`; release-1.3 |
+| SLVT share | at most 28% of cells | tile 23.1%, top 5.2% (release-1.3; 5.4% in release-1.2) | `make check-cells-routed`; release-1.3 |
 | scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile` on stc_tile-04, `make check-scan-core` on stc_core-15 and release-1.0 |
 | clock gating | accumulators and drain | 6 gates per tile (accumulators, shadows) | stc_tile-01 |
 | tile floorplan | square, 54% utilization | 72.09 um square, 54.3% routed | stc_tile-04, `make check-floorplan-tile-routed`; release-1.1 |
 | top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels (check passes on run stc_core-15); 59.5% utilization routed | stc_core-15, `make check-floorplan-core-routed`; release-1.1 |
-| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22%, top 1.48% at 16 um bumps 40 um apart (stc_tile-04, stc_core-15); both 0.99% VDD, 1.73% VSS in release-1.2 | sign-off, `make check-ir-sum`; release-1.2 |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22%, top 1.48% at 16 um bumps 40 um apart (stc_tile-04, stc_core-15); both 1.01% VDD, 1.73% VSS in release-1.3 | sign-off, `make check-ir-sum`; release-1.3 |
 | placed cells | about 402,000 | 16 x 20,919 + 57,770 = 392,474 | stc_tile-04, stc_core-15 (sign-off); release-1.1 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
 
