@@ -247,7 +247,7 @@ The result stream has no ready signal. The receiver grants buffer space with ``r
 - The core counts at most 255 free credits, so the receiver must never have more than 255 credits granted and not yet used.
 - The first result beat of a block leaves at most 40 cycles after its last operand beat.
 
-At K = 256 the operands of a block take 16 cycles. Full rate then needs a buffer that covers the latency, the 16 beats and the credit return of the receiver. A buffer of 64 entries that returns a credit within 4 cycles of receiving a beat sustains one beat per cycle. A smaller buffer or a slower return lowers the rate but never loses data.
+At K = 256 the operands of a block take 16 cycles. Full rate then needs a buffer that covers the latency, the 16 beats and the credit return of the receiver. A buffer of 64 entries that returns a credit within 4 cycles of receiving a beat sustains one beat per cycle. A smaller buffer, of at least 16 entries, or a slower return lowers the rate but never loses data.
 
 Test
 ----

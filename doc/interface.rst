@@ -73,7 +73,7 @@ A beat covers 16 consecutive K positions for all 8 rows of W and all 8 columns o
 
 ``op_act`` holds A[k][j] for position k (0 to 15) of the beat and column j (0 to 7) in ``op_act[8*(16*j + k) +: 8]``.
 
-``op_ready`` is high while a job needs beats, neither reset is in effect, and, when the next beat to be taken is the last beat of a block, at least 16 result credits are free. On that last beat the core reserves 16 credits for the block's results. ``op_ready`` may also be low for a cycle around the start of a job. It is low while no job runs and after the last beat of a job.
+``op_ready`` is high while a job needs beats, neither reset is in effect, and, when the next beat to be taken is the last beat of a block, at least 16 result credits are free. On that last beat the core reserves 16 credits for the block's results. ``op_ready`` rises two ``clk`` cycles after the cycle in which START acts, and it counts a credit from the second cycle after the one in which the credit arrives. It is low while no job runs and after the last beat of a job.
 
 Result stream (east)
 --------------------
@@ -154,6 +154,7 @@ There is no ready signal. The receiver owns the result buffer and grants space b
 - While ``res_link_up`` is low the receiver must treat every credit it has granted as void. ``res_credit`` is ignored in those cycles.
 - Once ``res_link_up`` is high the receiver grants one credit for each free entry of its buffer, and afterwards one for each entry it frees. ``res_credit`` carries one credit in each cycle in which it is high, so credits may be granted in consecutive cycles.
 - The core reserves 16 credits when it takes a block's last operand beat and sends that block's 16 beats against them. It never sends a beat without a credit.
+- The receiver's buffer must hold at least 16 entries.
 - The core counts at most 255 free credits, so the receiver must never have more than 255 credits granted and not yet used by a result beat.
 - A credit that arrives in the cycle in which 16 are reserved is counted. Both changes apply.
 
@@ -213,8 +214,8 @@ AXI4-Lite slave (north)
 
 The slave follows AXI4-Lite with 12-bit addresses and 32-bit data on ``aclk``. Ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
 
-- Every output is driven from a register. A ready may wait for its valid.
-- A write is taken when its address and data are both offered. The slave holds one write and one read at a time, and takes no new write until the previous write's response has been accepted, nor a new read until the previous read data has been accepted.
+- Every output is driven from a register.
+- ``s_axi_awready`` and ``s_axi_wready`` rise together for one ``aclk`` cycle, in the cycle after the slave sees both valids high with no write response waiting to be accepted. ``s_axi_arready`` rises likewise in the cycle after the slave sees ``s_axi_arvalid`` high with no read data waiting to be accepted. ``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the edge that takes the transfer.
 - Address bits 1 and 0 are ignored. The protection bits are ignored.
 - A write to an unmapped address or a read-only register has no effect and answers SLVERR (``2'b10``). A read of an unmapped address answers SLVERR with data 0. Every other access answers OKAY.
 - Byte strobes apply to the read-write registers. A command bit in CONTROL acts only when ``s_axi_wstrb[0]`` is set.
@@ -270,7 +271,7 @@ Registers
      - STALL_COUNT
      - R
      - 0
-     - cycles in which a job was running, ``op_valid`` was high and ``op_ready`` was low
+     - cycles in which BUSY was set, ``op_valid`` was high and ``op_ready`` was low
    * - 0x020
      - PRUNE_COUNT
      - R
@@ -280,24 +281,23 @@ Registers
      - CREDITS
      - R
      - 0
-     - free result credits, bits 7 to 0
+     - free result credits, bits 7 to 0. A credit shows from the second ``clk`` cycle after it arrives, a reservation from the cycle after the last beat that makes it
    * - 0x028
      - ID
      - R
      - 0x53544304
      - the characters "STC" and the number of tile columns
 
-The counters are 32 bits wide, count ``clk`` events, and wrap. They live in the ``clk`` domain. Each event, and CLEAR_COUNTERS, reaches its counter two ``clk`` cycles after it happens, and a read returns the counter's value in the cycle the read is taken.
+The counters are 32 bits wide, count ``clk`` events, and wrap. They live in the ``clk`` domain. Each event, and CLEAR_COUNTERS, reaches its counter two ``clk`` cycles after it happens. A command acts in the first ``clk`` cycle after the ``aclk`` edge at which its write is taken, and a read returns each register as it stood in the last ``clk`` cycle of the ``aclk`` cycle in which the read is taken.
 
 Jobs
 ----
 
-A job runs BLOCKS blocks of depth K. Software writes DEPTH and BLOCKS, then writes START. The core copies K and the block count when the job starts, so later writes to DEPTH and BLOCKS act only on the next job.
+A job runs BLOCKS blocks of depth K. Software writes DEPTH and BLOCKS, then writes START. A job uses the DEPTH and BLOCKS that stood when its START write was taken, so later writes act only on the next job.
 
-- START is taken when no job is running, K lies in 256 to 4,096 and BLOCKS is not zero. The job then starts, BUSY is set and DONE is cleared.
-- A START while a job is running, or with K or BLOCKS outside those ranges, is ignored and sets ERROR.
+- START is taken when BUSY is low in the cycle in which it acts, K lies in 256 to 4,096 and BLOCKS is not zero. Any other START is ignored and sets ERROR.
+- BUSY is set in the ``clk`` cycle after START acts and falls in the cycle after the job's last result beat. DONE is cleared in the cycle in which BUSY is set and is set in the cycle in which BUSY falls.
 - The core tags the first and last beat of each block itself by counting beats.
-- BUSY stays high until the last result beat of the job has been sent. DONE is then set and stays set until the next START is taken.
 - CLEAR_COUNTERS clears the five counters and ERROR. A counter event in the same cycle as the clear is lost. When one write carries both commands, the clear acts first and the job then starts.
 - Each write of a command bit acts exactly once.
 
