@@ -71,7 +71,7 @@ ci: ci-dirs
 # ROUTED CHECKS
 # The project's own checks on the routed layouts of both levels.
 STC_TILE_FINAL_ODB := $(STC_TILE_RESULTS)/6_final.odb
-# The top's last database is the third round of the routed ECO
+# The top's last database is the fourth round of the routed ECO
 # (flow/stc_core/eco_last.tcl).
 STC_CORE_FINAL_ODB := $(STC_CORE_ECO_RESULTS)/6_final.odb
 CHECKS_CELLS_FINAL = timeout 900 $(CHECKS_OPENROAD) scripts/check_cells.tcl
@@ -97,7 +97,7 @@ check-floorplan-core-routed: stc_core-eco ci-dirs
 
 check-cells-routed: stc_tile-final stc_core-eco
 	$(call check_pair,cells-stc_tile-routed,LEVEL=stc_tile ODB=$(STC_TILE_FINAL_ODB) $(CHECKS_CELLS_FINAL),\
-	  SPOIL=1 LEVEL=stc_tile ODB=$(STC_TILE_FINAL_ODB) $(CHECKS_CELLS_FINAL),^CHECK.FAIL.slvt_percent_stc_tile:)
+	  SPOIL=1 LEVEL=stc_tile ODB=$(STC_TILE_FINAL_ODB) $(CHECKS_CELLS_FINAL),^CHECK.FAIL.slvt_percent_stc_tile: ^CHECK.FAIL.ungated_flops_stc_tile:)
 	$(call check_pair,cells-stc_core-routed,LEVEL=stc_core ODB=$(STC_CORE_FINAL_ODB) $(CHECKS_CELLS_FINAL),\
 	  SPOIL=1 LEVEL=stc_core ODB=$(STC_CORE_FINAL_ODB) $(CHECKS_CELLS_FINAL),^CHECK.FAIL.slvt_percent_stc_core:)
 

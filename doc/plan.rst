@@ -49,7 +49,7 @@ The accumulate loop holds only the 3:2 merge of the tree's carry-save pair into 
 
 On the last beat of a block the four final sums are loaded into the shadow registers, and the accumulators clear on the next block's first beat. The drain lane of a tile row is 51 data bits and a valid bit with one register in each tile. Each tile forwards what arrives from the west and puts its own four words into the lane when its input is empty. The tiles of a row load their shadows in consecutive cycles (T to T + 3), so the row's 16 words leave the east tile contiguously, west tile first, in cycles T + 4 to T + 19. At K = 256 with no bubbles the lane is exactly full, and the east tile loads its next shadows in the cycle its last old word leaves. Bubbles only lengthen a block, and K >= 256 rules out a block of fewer than 16 cycles.
 
-Clock gates behind the ``stc_clock_gate`` wrapper hold the accumulators on bubbles and the shadows and drain data between loads. Their test enable is ``test_mode`` alone (see D1 in doc/design_review.rst).
+Each tile has six clock gates behind the ``stc_clock_gate`` wrapper. One for each accumulator holds it on bubbles, one holds the four shadows between loads, and one lets the drain register take an edge only when a word is to leave in the next cycle (``d_in_valid`` high or an own word pending). Their test enable is ``test_mode`` alone (see D1 in doc/design_review.rst).
 
 Top
 ---
@@ -139,7 +139,7 @@ The top's port budgets are counted from the mean clock arrival at the registers:
 
 Every top output is driven from a register, and every input passes at most a couple of gates before one.
 
-The tile's budgets come from one tile-to-tile hop. The entry register of the sending tile sits at its entry edge, so the hop carries the full tile width of wire to the far edge, then the channel, then a short path to the receiving tile's entry register. Of the 833 ps less 25 ps of uncertainty we give about 560 ps to the sending tile, 50 ps to the channel and 200 ps to the receiving tile:
+The tile's budgets come from one tile-to-tile hop. The entry register of the sending tile sits at its entry edge, so the hop carries the full tile width of wire to the far edge, then the channel, then a short path to the receiving tile's entry register. Each tile's own timing takes the 25 ps of uncertainty again, so the output delay and the input delay must add up to the hop plus the channel. Of the 833 ps less 25 ps we give 498 ps to the sending tile, 50 ps to the channel and 258 ps to the receiving tile, and of the 10 ns shift cycle 4,875 ps to each tile:
 
 .. list-table::
    :header-rows: 1
@@ -147,17 +147,17 @@ The tile's budgets come from one tile-to-tile hop. The entry register of the sen
    * - Tile ports
      - Input delay (min, max)
      - Output delay (min, max)
-   * - ``w_in_*``, ``a_in_data``, ``d_in_*``
-     - 25 ps, 550 ps
+   * - ``w_in_*``, ``a_in_data``, ``d_in_*``, ``scan_in``
+     - 25 ps, 550 ps (shift: 5,100 ps)
      -
-   * - ``w_out_*``, ``a_out_data``, ``d_out_*``
+   * - ``w_out_*``, ``a_out_data``, ``d_out_*``, ``scan_out``
      -
-     - 0 ps, 250 ps
-   * - ``rst_n``
+     - -40 ps, 310 ps (shift: 5,100 ps)
+   * - ``rst_n``, ``scan_en``, ``test_mode``
      - 25 ps, 500 ps
      -
 
-The 25 ps minimum input delay is the neighbour's fastest clock-to-output and wire at FF, less the 15 ps that neighbouring tile clock pins may differ. Hold that this leaves is repaired inside the receiving tile, on its inputs.
+The 25 ps minimum input delay assumes that a neighbour's output changes no earlier than 40 ps after its clock, less the 15 ps that neighbouring tile clock pins may differ. The output minimum of -40 ps holds every output to that. Hold that the receiver still needs is repaired inside it, on its inputs.
 
 Floorplan
 ---------

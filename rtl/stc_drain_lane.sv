@@ -18,6 +18,8 @@ module stc_drain_lane
   logic                             pending;
   logic [1:0]                       pointer;
   logic                             send_own;
+  logic                             drain_enable;
+  logic                             drain_clk;
 
   // SHADOWS
   stc_clock_gate shadow_gate (
@@ -50,10 +52,18 @@ module stc_drain_lane
 
   // DRAIN REGISTER
   // The data register takes the next own word unless d_in is valid, so
-  // d_in_valid is its only select and it needs no hold path. It is not clock
-  // gated because a gate enabled by d_in_valid would sit early in the clock
-  // tree and eat into the short input budget of d_in.
-  always_ff @(posedge clk) begin
+  // d_in_valid is its only select and it needs no hold path. Its clock runs
+  // only in cycles whose word leaves in the next one.
+  assign drain_enable = d_in_valid | pending;
+
+  stc_clock_gate drain_gate (
+    .clk         (clk),
+    .enable      (drain_enable),
+    .test_enable (test_mode),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     d_out_data <= d_in_valid ? d_in_data : shadow[pointer];
   end
 
@@ -61,7 +71,7 @@ module stc_drain_lane
     if (!rst_n) begin
       d_out_valid <= 1'b0;
     end else begin
-      d_out_valid <= d_in_valid | pending;
+      d_out_valid <= drain_enable;
     end
   end
 

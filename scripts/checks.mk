@@ -37,7 +37,7 @@ check-scan-tile: stc_tile-place $(CHECKS_SCAN_INPUTS)
 	$(call check_pair,scan-stc_tile,scripts/check_scan.py stc_tile,scripts/check_scan.py stc_tile --spoil,^CHECK.FAIL.scan_stc_tile:.*never.arrives)
 
 check-cells-tile: stc_tile-place scripts/check_cells.tcl
-	$(call check_pair,cells-stc_tile,$(CHECKS_CELLS_TILE),SPOIL=1 $(CHECKS_CELLS_TILE),^CHECK.FAIL.slvt_percent_stc_tile: ^CHECK.FAIL.hold_area_percent_stc_tile:)
+	$(call check_pair,cells-stc_tile,$(CHECKS_CELLS_TILE),SPOIL=1 $(CHECKS_CELLS_TILE),^CHECK.FAIL.slvt_percent_stc_tile: ^CHECK.FAIL.hold_area_percent_stc_tile: ^CHECK.FAIL.ungated_flops_stc_tile:)
 
 # CROSS-LEVEL CHECKS
 # Flat timing with the skew across both levels, and the static drop of both

@@ -16,30 +16,35 @@ name = "shift"
 sdc = ["constraints/stc_tile/shift.sdc"]
 
 # PORT BUDGETS
-# One tile-to-tile hop of 833 ps, less 25 ps uncertainty, is split into about
-# 560 ps in the sending tile, 50 ps of channel and 200 ps in the receiving tile.
-# The controls come from registers of the top.
+# A tile-to-tile hop of 833 ps, less 25 ps uncertainty, is split into 498 ps
+# in the sending tile, 50 ps of channel and 258 ps in the receiving tile, and
+# at 10 ns into 4,875 ps at each end. Every output holds until 40 ps after the
+# edge, which the receiver's 25 ps minimum assumes. The controls come from
+# registers of the top.
 [[timing.port]]
 name = "*"
 input_ns = [0.025, 0.500]
-output_ns = [0.0, 0.250]
+output_ns = [-0.040, 0.310]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "w_in_*"
+modes = ["func"]
 input_ns = [0.025, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "a_in_*"
+modes = ["func"]
 input_ns = [0.025, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "d_in_*"
+modes = ["func"]
 input_ns = [0.025, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -51,18 +56,59 @@ input_ns = [0.025, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Shift runs at 10 ns, and the chains' ends see a fifth of it outside.
+[[timing.port]]
+name = "w_in_*"
+modes = ["shift"]
+input_ns = [0.025, 5.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "a_in_*"
+modes = ["shift"]
+input_ns = [0.025, 5.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "d_in_*"
+modes = ["shift"]
+input_ns = [0.025, 5.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.025, 2.0]
+input_ns = [0.025, 5.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "w_out_*"
+modes = ["shift"]
+output_ns = [-0.040, 5.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "a_out_*"
+modes = ["shift"]
+output_ns = [-0.040, 5.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "d_out_*"
+modes = ["shift"]
+output_ns = [-0.040, 5.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [-0.040, 5.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
