@@ -162,7 +162,7 @@ The 25 ps minimum input delay assumes that a neighbour's output changes no earli
 Floorplan
 ---------
 
-The tile is square. Its side is the synthesized cell area times 1.107 (clock tree, repair and hold buffers) over the 54% utilization target, and the 54% is measured on the final layout. The factor is the growth that the first routed tile showed (run stc_tile-03). The 1.15 first assumed left that tile at 52.2%. Every bus leaves on the edge opposite its entry, at the same offset and in the same order, so copies placed side by side in one orientation face each other's pins across the channel:
+The tile is square, with a core of 260 rows (70.20 um) on a side and a margin of four rows around it. The side is fixed, because the top is built around the tile and a new synthesis moves the cell area by a few percent. It puts the routed tile near the 54% utilization target, which the floorplan check holds to 53 to 55% on the final layout, and the die under the specification's 5,250 um2. The growth from synthesis to the routed layout is about 1.107 (clock tree, repair and hold buffers, run stc_tile-03). Every bus leaves on the edge opposite its entry, at the same offset and in the same order, so copies placed side by side in one orientation face each other's pins across the channel:
 
 .. list-table::
    :header-rows: 1

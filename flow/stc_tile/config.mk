@@ -39,7 +39,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/.*\{func ([0-9.]+) .*/\1/p' constraints/stc_tile/clocks.sdc)
 
 # FLOORPLAN
-# The die follows from the synthesized cell area, so floorplan.tcl sets
+# The tile has a fixed size, which floorplan.tcl sets as
 # DIE_AREA and CORE_AREA.
 export PRE_FLOORPLAN_TCL = flow/stc_tile/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/stc_tile/scan_swap.tcl

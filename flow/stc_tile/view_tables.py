@@ -116,6 +116,18 @@ def rewrite(text, header, inputs, outputs):
     anchor = "  lu_table_template(template_1)"
     if text.count(anchor) != 1:
         raise ViewError("the view has no single lu_table_template(template_1)")
+    # write_timing_model writes a second template with the same axis for the
+    # outputs whose driver is of another flavour, such as a hold buffer of
+    # the R flavour at the pin. Such copies become template_1.
+    definition = re.compile(r"  lu_table_template\((template_[0-9]+)\) \{\n((?:    [^\n]*\n)*?)  \}\n")
+    bodies = {name: body for name, body in definition.findall(text)}
+    for name, body in bodies.items():
+        if name == "template_1":
+            continue
+        if body != bodies["template_1"]:
+            raise ViewError(f"the view's {name} differs from template_1")
+        text = text.replace(f"  lu_table_template({name}) {{\n{body}  }}\n", "", 1)
+        text = text.replace(f"({name}) {{", "(template_1) {")
     if "max_transition" in text:
         raise ViewError("the view already has a slew limit")
     if text.count('  time_unit                      : "1ps";\n') != 1:
