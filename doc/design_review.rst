@@ -45,7 +45,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
    * - R7
      - 3,400 um2 of cells over 0.54 gives an 80 um tile, but the tree, repair and taps add 8 to 24%, so the routed utilization would be 58 to 67%.
      - medium
-     - The tile side comes from the synthesized area times the growth to routing (1.15 at first, 1.107 as measured since run stc_tile-04) over 0.54, and the 54% is measured on the final layout.
+     - The tile side came from the synthesized area times the growth to routing (1.15 at first, 1.107 as measured in run stc_tile-03) over 0.54. It is now a fixed core of 260 rows, and the 54% is measured on the final layout.
      - the floorplan script, the floorplan check in CI, and utilization measured on the routed tile
    * - R8
      - The plan's own flip-flops come to about 7,500 and the pruning unit to about 18,000 cells. A stage cut of 90 sums x 21 bits plus 128 carried bits is 2,018 bits against about 910 M4 and M6 tracks in a 25 um band.
@@ -78,16 +78,16 @@ Results
 
 What the runs so far show for the findings that needed a layout:
 
-- R5: the tile's sign-off ``shift`` mode times every gated flip-flop, with hold at +12.2 ps (SS) and +7.8 ps (FF) (run stc_tile-04). The top's sign-off ``shift`` mode (run stc_core-04, after its ECO) times every flip-flop too: setup passes, and hold shows the same few misses as ``func`` (at most 14.1 ps at FF), on activation skew registers and not on the gated registers, which sit in the tiles.
-- R6: the tile drops 0.22% (VSS, 1.56 mV) fed at 52 points on each net, every 20 um along its M6 straps (run stc_tile-04). The top, fed at 16 um bumps 40 um apart on each net, drops 1.39% (9.7 mV), and ``make check-ir-sum`` adds both levels to 0.95% on VDD and 1.61% on VSS, under the 3% per rail (run stc_core-04).
-- R7: the first routed tile reached only 52.2%, because it grew 10.7% from synthesis and not 15%. With the measured growth the routed tile stands at 54.3% (run stc_tile-04), checked by ``make check-floorplan-tile-routed``.
+- R5: the tile's sign-off ``shift`` mode times every gated flip-flop, with hold at +11.1 ps (SS) and +7.7 ps (FF) (run stc_tile-06). The top's sign-off ``shift`` mode (run stc_core-04, after its ECO) times every flip-flop too: setup passes, and hold shows the same few misses as ``func`` (at most 14.1 ps at FF), on activation skew registers and not on the gated registers, which sit in the tiles.
+- R6: the tile drops 0.22% (VSS, 1.56 mV) fed at 52 points on each net, every 20 um along its M6 straps (run stc_tile-06). The top, fed at 16 um bumps 40 um apart on each net, drops 1.39% (9.7 mV), and ``make check-ir-sum`` adds both levels to 0.95% on VDD and 1.61% on VSS, under the 3% per rail (run stc_core-04).
+- R7: the first routed tile reached only 52.2%, because it grew 10.7% from synthesis and not 15%. With the measured growth the routed tile stood at 54.3% (run stc_tile-04). With its drain gate the tile synthesized 2.2% larger, and on the fixed core of 260 rows it stands at 54.9% (run stc_tile-06), checked by ``make check-floorplan-tile-routed``.
 - R8: global routing of the top has no overflow in any layer (11.0% of the resources used, run stc_core-04), and the south band kept its 25.9 um. Detailed routing converged once the core grid kept 1 um from the tiles' edges.
-- R9: hold buffers are 1.81% of the routed tile's cell area (run stc_tile-04) and 7.83% of the top's after its routed ECO (run stc_core-04), both under 8%. The neighbour clock-pin skew misses: flat timing at FF puts tile (1,2)'s pin 55.0 ps after tile (1,1)'s, and several other neighbours 28 to 29 ps apart, against 15 ps. Tile (1,2)'s pin buffer hangs on a leaf buffer in the channel east of its column and its wire comes back 77 um. Flat timing at FF shows tile-to-tile hold at -17.9 ps from tile (1,1) into tile (1,2) before the routed ECO and -6.5 ps after it, and the skew across both levels at 112.7 ps (184.1 ps at SS) against 100 ps. A tree of its own for the 16 tile pins is the open fix.
+- R9: hold buffers are 1.72% of the routed tile's cell area (run stc_tile-06) and 7.83% of the top's after its routed ECO (run stc_core-04), both under 8%. The neighbour clock-pin skew misses: flat timing at FF puts tile (1,2)'s pin 55.0 ps after tile (1,1)'s, and several other neighbours 28 to 29 ps apart, against 15 ps. Tile (1,2)'s pin buffer hangs on a leaf buffer in the channel east of its column and its wire comes back 77 um. Flat timing at FF shows tile-to-tile hold at -17.9 ps from tile (1,1) into tile (1,2) before the routed ECO and -6.5 ps after it, and the skew across both levels at 112.7 ps (184.1 ps at SS) against 100 ps. A tree of its own for the 16 tile pins is the open fix.
 
 Mutants that no test can kill
 -----------------------------
 
-Four control mutants survive the bench, and each one is equivalent at the ports within the interface's reset rules. Three of them leave one tile without reset:
+Four control mutants are equivalent at the ports within the interface's reset rules. Three of them survive the bench and leave one tile without reset:
 
 .. list-table::
    :header-rows: 1
@@ -123,4 +123,4 @@ A tile's reset clears only its control registers, and each of them is loaded in 
 
 Once its neighbours are in reset, a tile whose own reset is stuck empties within 11 cycles, inside the 16-cycle minimum of ``rst_n``. What it sends meanwhile goes east, into a tile or the result stage that is still in reset. The accumulators and shadows have no reset at all. An accumulator is cleared by the next block's first beat, and a shadow is sent only after a load that a valid last beat caused. The reset runs ``test=reset_random`` and ``test=reset_alone`` start with every flip-flop random and apply the resets at exactly their minimum lengths, and these three mutants survive them too.
 
-The fourth, at the tile level, is the drain lane's reset of its word pointer. The pending and valid registers are still reset and every load clears the pointer, so a stale pointer only changes ``d_out_data`` while ``d_out_valid`` is low.
+The fourth, at the tile level, is the drain lane's reset of its word pointer. The pending and valid registers are still reset and every load clears the pointer, so a stale pointer only changes ``d_out_data`` while ``d_out_valid`` is low. In the function runs at commit 6bd9b62 the sign-off command set this mutant aside by rule, as one that changes only unused reads, and drew another in its place.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``stc_core`` is delivered as a routed, hardened block of 394.47 um square with the 16 ``stc_tile`` copies merged into its GDS. It takes operands on the west edge, sends results on the east edge and is controlled over AXI4-Lite on the north edge, on one supply pair and two synchronous clocks. These notes give what chip integration needs beyond the port list of the interface specification. Figures that the next run of the top will change are marked with the run they come from, now stc_core-04 (after its routed ECO) and stc_tile-04.
+``stc_core`` is delivered as a routed, hardened block of 394.47 um square with the 16 ``stc_tile`` copies merged into its GDS. It takes operands on the west edge, sends results on the east edge and is controlled over AXI4-Lite on the north edge, on one supply pair and two synchronous clocks. These notes give what chip integration needs beyond the port list of the interface specification. Figures that the next run of the top will change are marked with the run they come from. The tile changed in run stc_tile-06 (clock-gated drain register, new hop budgets, 72.36 um instead of 72.09 um), and the top has not been routed with it since. The top's figures, its outline and pin offsets included, are those of the release-1.3 run. The floorplan of the present flow makes the top 394.74 um square with channels of 9.72 um.
 
 Views
 -----
@@ -42,12 +42,12 @@ The RC rules of the ASAP7 platform define a single process corner, and one extra
 
 Each SDC file holds the constraints that the sign-off configuration reads for its mode (``func`` or ``shift``), read on the routed layout with the clock tree built and the parasitics loaded, and written back by OpenSTA. Its port budgets then name the register whose clock arrival is nearest the mean of its clock, so the file needs neither the sign-off command's helper nor the other constraint files. For the top these are ``u_operand_skew.g_row[3].data_stage[141]`` for ``clk`` and ``u_axi_slave.depth[6]`` for ``aclk`` (run stc_core-04). Times are in ps and loads in fF, as in the ASAP7 Liberty files.
 
-The timing views of the tile are written without a driving cell on the clock port, and their clock-to-output and check arcs count from the ``clk`` pin itself. They carry the insertion delay of the tile as clock-tree arcs, 183 ps at SS and 109 ps at FF for a rising edge (run stc_tile-04).
+The timing views of the tile are written without a driving cell on the clock port, and their clock-to-output and check arcs count from the ``clk`` pin itself. They carry the insertion delay of the tile as clock-tree arcs, 199 ps at SS and 120 ps at FF for a rising edge (run stc_tile-06).
 
 Outline and pins
 ----------------
 
-The top is 394.47 um square (0.156 mm2) and routes signals on M2 to M7. M8 and M9 carry only the supply straps. The tile is 72.09 um square and routes on M2 to M6. Offsets below are measured from the south-west corner of the top.
+The top is 394.47 um square (0.156 mm2, release-1.3) and routes signals on M2 to M7. M8 and M9 carry only the supply straps. The tile is 72.36 um square (run stc_tile-06) and routes on M2 to M6. Offsets below are measured from the south-west corner of the top.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,8 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 
 Open items and what was not checked
 -----------------------------------
+
+The tile of run stc_tile-06 passes the sign-off command. The top has not been built and signed off with it.
 
 The last clean-checkout build is the release-1.3 run (one ``make signoff`` at commit 508048c, runs/release-1.3.rst). It is the first full build with the routed ECO's corrected reading of the port budgets and the tile views' input slew limit.
 

@@ -266,7 +266,7 @@ The route of each round still moves some untouched nets where they pass the pins
 Sizes
 -----
 
-The first synthesis of each level set the sizes below (runs stc_tile-01 and stc_tile-04 for the tile, stc_core-02 for the top).
+The first synthesis of each level set the sizes below (runs stc_tile-01 and stc_tile-04 for the tile, stc_core-02 for the top). The tile's row is that of run stc_tile-06, with the drain gate.
 
 .. list-table::
    :header-rows: 1
@@ -277,23 +277,23 @@ The first synthesis of each level set the sizes below (runs stc_tile-01 and stc_
      - Cell area
      - Placed cells
    * - ``stc_tile``
-     - 19,480
+     - 20,147
      - 1,650
-     - 2,377 um2 synthesized, 2,631 um2 routed
-     - 20,919 routed
+     - 2,429 um2 synthesized, 2,680 um2 routed
+     - 21,532 routed
    * - ``stc_core``, own logic
      - 41,513
      - 9,479
      - 7,083 um2 placed
      - 48,262
 
-The tile has 1,650 flip-flops against the 1,984 that 32 chains of 62 allow. Its core side is sqrt(2,377 x 1.107 / 0.54) = 69.8 um, rounded up to 69.93 um on the placement grid, and a margin of four rows on each side gives a die of 72.09 um (5,197 um2). The routed tile stands at 54.3% utilization.
+The tile has 1,650 flip-flops against the 1,984 that 32 chains of 62 allow. Its core is 260 rows (70.20 um) on a side, and a margin of four rows on each side gives a die of 72.36 um (5,236 um2). The routed tile stands at 54.9% utilization (run stc_tile-06).
 
 The top's own logic is larger than the 18,000 cells of the first estimate and the 30,000 of the plan: the pruning unit alone is about 16,000 cells and 2,100 flip-flops, and the skew and route pipelines hold 4,200 flip-flops.
 
-COLUMNS is 4. Sixteen tiles of 20,919 cells and the top's 48,262 make 382,966 placed cells, and three columns would make about 295,000, so four columns come nearest the planned 402,000. Four columns also give the 1,024 dense MACs per cycle that the workload measures.
+COLUMNS is 4. Sixteen tiles of 21,532 cells and the top's 48,262 make 392,774 placed cells, and three columns would make about 295,000, so four columns come nearest the planned 402,000. Four columns also give the 1,024 dense MACs per cycle that the workload measures.
 
-With 72.09 um tiles and channels of 9.99 um (10 um rounded down to the tiles' pin grid) the array is 4 x 72.09 + 3 x 9.99 = 318.3 um square. Bands of about 50 um (north), 45 um (west), 31 um (east) and 26 um (south), rounded to the grid, give a die of 394.47 um square (0.156 mm2).
+With 72.36 um tiles and channels of 9.72 um (10 um rounded down to the tiles' pin grid) the array is 4 x 72.36 + 3 x 9.72 = 318.6 um square. Bands of about 50 um (north), 45 um (west), 31 um (east) and 26 um (south), rounded to the grid, give a die of 394.74 um square (0.156 mm2).
 
 Power
 -----

@@ -316,3 +316,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 83 (stopped)
      - -
      - 74c0623
+   * - :doc:`stc_tile-06-drain-gate`
+     - stc_tile
+     - whole tile flow and sign-off with the drain register clock gated, hop budgets that add up and a fixed core of 260 rows: SIGNOFF PASS (27 passed, record written); the present layout fails the new cell check (51 ungated drain flip-flops) and output hold at FF under the new budgets (-3.8 ps)
+     - +17.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 2,680.3
+     - 6bd9b62 and d2e7b5e

@@ -14,7 +14,9 @@ The picture shows the routed top of the release-1.3 run (runs/release-1.3.rst) a
 - the result stage in the east band (violet);
 - the hold buffers (pink), most of them along the west edge behind the operand pins.
 
-**Status: not signed off.** The last release run is release-1.3 (runs/release-1.3.rst): one `make signoff SIGNOFF_CORES=12` from a clean clone of commit 508048c, with `build/` empty. It is the first full build with the ECO's corrected port-budget reference (commit 81d3c44) and the tile views' input slew limit (commit 2fa3964).
+**Status: not signed off.** Run stc_tile-06 (runs/stc_tile-06-drain-gate.rst) changed the tile. Its drain register is clock gated, its hop port budgets add up to the tile-to-tile hop in both modes, and it is 72.36 um square on a fixed core of 260 rows. The tile gives SIGNOFF PASS. The top has not yet been built and signed off with this tile, so every figure of the top below comes from the named runs, whose tiles were 72.09 um and had no drain gate.
+
+The last release run is release-1.3 (runs/release-1.3.rst): one `make signoff SIGNOFF_CORES=12` from a clean clone of commit 508048c, with `build/` empty. It is the first full build with the ECO's corrected port-budget reference (commit 81d3c44) and the tile views' input slew limit (commit 2fa3964).
 
 - The tile gives SIGNOFF PASS.
 - The top's timing passes at every corner: setup +5.8 ps at SS, hold +1.7 ps at FF. The four FF hold misses of release-1.2 are gone.
@@ -40,24 +42,24 @@ The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/p
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| core clock, tile | 1.2 GHz (833 ps), setup at SS | +4.5 ps routed, extracted | stc_tile-04, sign-off; release-1.1 |
+| core clock, tile | 1.2 GHz (833 ps), setup at SS | +17.3 ps routed, extracted | stc_tile-06, sign-off |
 | core clock, top | 1.2 GHz, setup at SS | +5.8 ps after the third ECO round (release-1.3); +10.2 ps in release-1.2 and run stc_core-19; +11.0 ps in release-1.1; -21.7 ps in run stc_core-09 | release-1.3, sign-off |
-| hold, tile | SS and FF | +12.2 ps SS, +7.8 ps FF | stc_tile-04, sign-off; release-1.1 |
+| hold, tile | SS and FF | +11.1 ps SS, +7.7 ps FF (at `scan_out[23]`, which must hold for 40 ps after the edge) | stc_tile-06, sign-off |
 | hold, top | SS and FF | release-1.3: sign-off passes hold at every corner, +1.7 ps at FF; flat timing +5.2 ps SS, +1.7 ps FF; release-1.2: +6.5 ps SS, +3.1 ps TT, -3.0 ps FF (four operand inputs; flat timing -3.0 ps FF); trial run stc_core-19: +1.6 ps FF in the flow's timing, sign-off passes hold, flat timing +9.1 ps SS and +1.4 ps FF; release-1.1: +6.8 ps SS, +4.7 ps FF, flat +0.1 ps FF | release-1.3, release-1.2, stc_core-19, release-1.1, sign-off and `make check-flat-timing` |
 | tile timing views | within 5 ps of flat timing at the tile pins (the bound of `make check-views-timing`) | 4.5 ps SS, 3.3 ps FF on the release-1.2 top, the first built against them; 69.6 and 38.1 ps with those of `write_timing_model` alone (release-1.1) | `make check-views-timing` in the release-1.2 clone |
 | AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 9.6 ps after the `clk` registers' mean at SS (607.2 against 597.6 ps), flow timing on extracted parasitics; 74 ps in run stc_core-04 | stc_core-15 |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 20.2 ps; across both levels 46.9 ps SS, 41.1 ps FF (release-1.3; 32.6 and 32.7 ps in release-1.2), over the register pairs that a path joins, at nominal latency | stc_tile-04, `make check-flat-timing`; release-1.3 |
+| skew | 100 ps across the hierarchy | tile 36.7 ps (stc_tile-06; 20.2 ps in stc_tile-04); across both levels 46.9 ps SS, 41.1 ps FF (release-1.3; 32.6 and 32.7 ps in release-1.2), over the register pairs that a path joins, at nominal latency | stc_tile-06, `make check-flat-timing`; release-1.3 |
 | neighbour tile clock pins | 15 ps at FF | 2.4 ps at FF (release-1.3; 3.4 ps in release-1.2, 55.0 ps in run stc_core-04) | `make check-flat-timing`; release-1.3 |
-| hold buffers | under 8% of cell area | tile 1.81%; top 8.26%, over the limit (release-1.3; 6.55% in release-1.2, 7.48% in release-1.1) | `make check-cells-routed`; release-1.3 |
-| SLVT share | at most 28% of cells | tile 23.1%, top 5.2% (release-1.3; 5.4% in release-1.2) | `make check-cells-routed`; release-1.3 |
-| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile` on stc_tile-04, `make check-scan-core` on stc_core-15 and release-1.0 |
-| clock gating | accumulators and drain | 6 gates per tile (accumulators, shadows) | stc_tile-01 |
-| tile floorplan | square, 54% utilization | 72.09 um square, 54.3% routed | stc_tile-04, `make check-floorplan-tile-routed`; release-1.1 |
+| hold buffers | under 8% of cell area | tile 1.72% (stc_tile-06); top 8.26%, over the limit (release-1.3; 6.55% in release-1.2, 7.48% in release-1.1) | `make check-cells-routed`; release-1.3 |
+| SLVT share | at most 28% of cells | tile 23.1% (stc_tile-06), top 5.2% (release-1.3; 5.4% in release-1.2) | `make check-cells-routed`; release-1.3 |
+| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile` on stc_tile-06, `make check-scan-core` on stc_core-15 and release-1.0 |
+| clock gating | accumulators and drain | 6 gates per tile (4 accumulators, shadows, drain register); all 459 flip-flops of those registers behind a gate | stc_tile-06, `make check-cells-routed` |
+| tile floorplan | square, 54% utilization | 72.36 um square, 54.9% routed | stc_tile-06, `make check-floorplan-tile-routed` |
 | top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels (check passes on run stc_core-15); 59.5% utilization routed | stc_core-15, `make check-floorplan-core-routed`; release-1.1 |
-| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22%, top 1.48% at 16 um bumps 40 um apart (stc_tile-04, stc_core-15); both 1.01% VDD, 1.73% VSS in release-1.3 | sign-off, `make check-ir-sum`; release-1.3 |
-| placed cells | about 402,000 | 16 x 20,919 + 57,770 = 392,474 | stc_tile-04, stc_core-15 (sign-off); release-1.1 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 | sign-off function checks |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22% (stc_tile-06), top 1.48% at 16 um bumps 40 um apart (stc_core-15); both 1.01% VDD, 1.73% VSS in release-1.3 | sign-off, `make check-ir-sum`; release-1.3 |
+| placed cells | about 402,000 | 16 x 21,532 + 57,770 = 402,282 | stc_tile-06, stc_core-15 (sign-off) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | sign-off function checks at commit 6bd9b62 |
 
 The bench's sign-off runs at both levels pass on the RTL. The release-1.1 run (runs/release-1.1.rst) gives the same sign-off and own-check figures as below on the layouts of run stc_core-17, with flat hold +6.8 ps at SS and +0.1 ps at FF. In the release-1.0 run the tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included, and the top passes all 29 of its checks: setup and hold at every corner, electrical (no slew pin over the limit), DRC, LVS, routing, clocks (clock slew 48.7 ps at TT against 60, port skew 33.7 ps against 41.7), IR drop, power, gate-level simulation, equivalence and the record against runs/signoff.csv. Run stc_core-15's own sign-off run had failed only on the pending row of run stc_core-12's slew pin, which no longer failed and was removed before the release. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own checks ran on the release's routed layouts: routed floorplan and utilization of both levels, cell shares, scan shift through all 169 chains of the top, the four-state reset simulation and the IR sum (0.94% VDD, 1.70% VSS) pass; flat timing passes at FF (setup +179.5 ps, hold +0.2 ps on paths into tile (0,0), which missed by 2.3 ps in run stc_core-12) and misses hold at SS by 0.5 ps on the input path `op_act[336]`, for the difference of port-budget reference given above (a hold buffer beside the register in run stc_core-16 rerouted the input net shorter and made it -6.4 ps at FF; the buffers at the ports of run stc_core-17 left the net's wires alone, and flat hold there passes at +6.8 ps at SS and +0.1 ps at FF); the skew across both levels passes (34.9 ps at SS, 41.5 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.4 ps at FF); hold buffers take 7.48% of the cell area against 8%. On the hand-off views, `make check-views-lef` passes; `make check-views-timing` failed with the views of `write_timing_model` (69.6 ps at SS, 38.1 ps at FF) and passes with those of run stc_tile-05 on run stc_core-17's layouts (4.5 and 3.3 ps); the third ECO round no longer adds the 4 ps of hold uncertainty at the tiles' inputs that was set for the old views' error.
 
