@@ -310,4 +310,4 @@ Every flip-flop is a scan flip-flop. The tile has 32 chains of at most 62 flip-f
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5836f45, the last change being the retimed sequencer that the placed top's timing called for (run stc_core-02). Since then a change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit. Two open results may give such a reason: the beat counter's setup miss at global route, and the hold-buffer share of the top (run stc_core-03).
+The RTL is frozen at commit 5836f45, the last change being the retimed sequencer that the placed top's timing called for (run stc_core-02). Since then a change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit. The one change since is the clock gate of the tile's drain register (commit 6bd9b62), which the requirements' clock gating of the drain registers asks for. Two open results may give such a reason: the beat counter's setup miss at global route, and the hold-buffer share of the top (run stc_core-03).

@@ -34,7 +34,7 @@ Two flow changes answer the slew misses:
 
 No full run has tested them yet. Trial run stc_core-20 ran the fourth round on release-1.3's layout but did not finish in the time available (runs/stc_core-20-fourth-round.rst). The hold-buffer share has no fix yet.
 
-The release-1.1 run (commit b1b0dc5, runs/release-1.1.rst) is the last in which both levels gave SIGNOFF PASS. It used the views of `write_timing_model` alone, which give the tile inputs no slew limit; with that limit its layout has one tile input at 325.0 ps. The RTL is frozen at commit 5836f45. Figures below come from the runs named.
+The release-1.1 run (commit b1b0dc5, runs/release-1.1.rst) is the last in which both levels gave SIGNOFF PASS. It used the views of `write_timing_model` alone, which give the tile inputs no slew limit; with that limit its layout has one tile input at 325.0 ps. The RTL is frozen at commit 5836f45 but for the tile's drain-register clock gate (commit 6bd9b62). Figures below come from the runs named.
 
 The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan), built in run stc_core-06; since run stc_core-08 each tile pin has a final driver of its own, the pruning path's registers share the south band's tap, and the bands are balanced to the routed tile's own insertion delay. The routed ECO has four rounds. The first (flow/stc_core/eco.tcl) balances the band trees leaf by leaf on the extracted parasitics, splits the leaves whose clock slew is high, and repairs slew, setup and hold. The second (flow/stc_core/eco_data.tcl) changes no clock net: on the first round's extracted layout it removes the input ports' surplus hold buffers, read from their extracted delays (flow/stc_core/input_trim.tcl), and repairs the data paths again. The third (flow/stc_core/eco_last.tcl) repairs what the second round's route left: setup by threshold-voltage swaps alone, timed on the extracted wires after each pass, then the clock pins of registers alone at the end of a long clock wire, slew and hold. The fourth runs the same script on the third round's extracted layout, since each round's route still moves some untouched nets beside its new cells. Each round routes the top again, but every net that it did not touch keeps its global-route guides and every untouched clock net its wires (flow/stc_core/eco_close.tcl); the third round keeps the wires of every untouched net, and a cell that changed flavour only leaves its nets untouched, since the flavours share their layout. In run stc_core-09, which routed every net from new guides, untouched paths moved by up to 35 ps; in run stc_core-11, 1,230 of 64,280 untouched nets changed capacitance by more than 0.5 fF in the second round, at most by 13.2 fF; in run stc_core-15's third round, 39 of 65,636 (`make report-eco-moved`). Its setup slack after routing, +11.0 ps, is the one that its last pass read (+10.9 ps); runs stc_core-12 to -14, which let the repair resize cells and swap pins, came out at +1.7, -25.1 and -31.9 ps on the same path.
 
