@@ -346,7 +346,7 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-The tile of run stc_tile-06 passes the sign-off command. The top has not been built and signed off with it.
+The tile of run stc_tile-06 passes the sign-off command. The top has not been built and signed off with it. Run stc_core-21 stopped after its second ECO round (runs/stc_core-21-tile-06.rst).
 
 The last clean-checkout build is the release-1.3 run (one ``make signoff`` at commit 508048c, runs/release-1.3.rst). It is the first full build with the routed ECO's corrected reading of the port budgets and the tile views' input slew limit.
 

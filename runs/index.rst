@@ -326,3 +326,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 2,680.3
      - 6bd9b62 and d2e7b5e
+   * - :doc:`stc_core-21-tile-06`
+     - stc_core
+     - the top against the views of run stc_tile-06, floorplan to the second ECO round (stopped in the third): 394.74 um die, no overflow, 0 DRC after each route, hold buffers 7.64%; no sign-off
+     - -5.6
+     - -31.4
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 16 tiles and 7,856.9 of its own
+     - d2e7b5e

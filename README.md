@@ -14,7 +14,7 @@ The picture shows the routed top of the release-1.3 run (runs/release-1.3.rst) a
 - the result stage in the east band (violet);
 - the hold buffers (pink), most of them along the west edge behind the operand pins.
 
-**Status: not signed off.** Run stc_tile-06 (runs/stc_tile-06-drain-gate.rst) changed the tile. Its drain register is clock gated, its hop port budgets add up to the tile-to-tile hop in both modes, and it is 72.36 um square on a fixed core of 260 rows. The tile gives SIGNOFF PASS. The top has not yet been built and signed off with this tile, so every figure of the top below comes from the named runs, whose tiles were 72.09 um and had no drain gate.
+**Status: not signed off.** Run stc_tile-06 (runs/stc_tile-06-drain-gate.rst) changed the tile. Its drain register is clock gated, its hop port budgets add up to the tile-to-tile hop in both modes, and it is 72.36 um square on a fixed core of 260 rows. The tile gives SIGNOFF PASS. The top has not yet been built and signed off with this tile. Run stc_core-21 (runs/stc_core-21-tile-06.rst) took it through the second of its four ECO rounds, to setup -5.6 ps at SS in the pruning unit, hold +2.7 ps at FF and hold buffers at 7.64% of its cell area, and was stopped there. Every other figure of the top below comes from the named runs, whose tiles were 72.09 um and had no drain gate.
 
 The last release run is release-1.3 (runs/release-1.3.rst): one `make signoff SIGNOFF_CORES=12` from a clean clone of commit 508048c, with `build/` empty. It is the first full build with the ECO's corrected port-budget reference (commit 81d3c44) and the tile views' input slew limit (commit 2fa3964).
 
