@@ -78,11 +78,11 @@ Results
 
 What the runs so far show for the findings that needed a layout:
 
-- R5: the tile's sign-off ``shift`` mode times every gated flip-flop, with hold at +11.1 ps (SS) and +7.7 ps (FF) (run stc_tile-06). The top's sign-off ``shift`` mode (run stc_core-04, after its ECO) times every flip-flop too: setup passes, and hold shows the same few misses as ``func`` (at most 14.1 ps at FF), on activation skew registers and not on the gated registers, which sit in the tiles.
-- R6: the tile drops 0.22% (VSS, 1.56 mV) fed at 52 points on each net, every 20 um along its M6 straps (run stc_tile-06). The top, fed at 16 um bumps 40 um apart on each net, drops 1.39% (9.7 mV), and ``make check-ir-sum`` adds both levels to 0.95% on VDD and 1.61% on VSS, under the 3% per rail (run stc_core-04).
+- R5: the tile's sign-off ``shift`` mode times every gated flip-flop, with hold at +11.1 ps (SS) and +7.7 ps (FF) (run stc_tile-06). The top's sign-off ``shift`` mode times every flip-flop too, with setup +352.3 ps at SS and hold +10.9 ps at SS and +5.0 ps at FF (run stc_core-21).
+- R6: the tile drops 0.22% (VSS, 1.56 mV) fed at 52 points on each net, every 20 um along its M6 straps (run stc_tile-06). The top, fed at 16 um bumps 40 um apart on each net, drops 1.36% (VSS, 9.5 mV), and ``make check-ir-sum`` adds both levels to 0.92% on VDD and 1.58% on VSS, under the 3% per rail (run stc_core-21).
 - R7: the first routed tile reached only 52.2%, because it grew 10.7% from synthesis and not 15%. With the measured growth the routed tile stood at 54.3% (run stc_tile-04). With its drain gate the tile synthesized 2.2% larger, and on the fixed core of 260 rows it stands at 54.9% (run stc_tile-06), checked by ``make check-floorplan-tile-routed``.
-- R8: global routing of the top has no overflow in any layer (11.0% of the resources used, run stc_core-04), and the south band kept its 25.9 um. Detailed routing converged once the core grid kept 1 um from the tiles' edges.
-- R9: hold buffers are 1.72% of the routed tile's cell area (run stc_tile-06) and 7.83% of the top's after its routed ECO (run stc_core-04), both under 8%. The neighbour clock-pin skew misses: flat timing at FF puts tile (1,2)'s pin 55.0 ps after tile (1,1)'s, and several other neighbours 28 to 29 ps apart, against 15 ps. Tile (1,2)'s pin buffer hangs on a leaf buffer in the channel east of its column and its wire comes back 77 um. Flat timing at FF shows tile-to-tile hold at -17.9 ps from tile (1,1) into tile (1,2) before the routed ECO and -6.5 ps after it, and the skew across both levels at 112.7 ps (184.1 ps at SS) against 100 ps. A tree of its own for the 16 tile pins is the open fix.
+- R8: global routing of the top has no overflow in any layer (10.81% of the resources used, run stc_core-21), and the south band kept its 25.9 um. Detailed routing converged once the core grid kept 1 um from the tiles' edges.
+- R9: hold buffers are 1.72% of the routed tile's cell area (run stc_tile-06) and 7.66% of the top's after its fourth ECO round (run stc_core-21), both under 8%. Each tile pin has a final clock driver of its own in the H-tree (since run stc_core-08); flat timing at FF puts neighbouring tile pins at most 2.9 ps apart against 15 ps, tile-to-tile hold at +36.8 ps and the skew across both levels at 50.8 ps (56.0 ps at SS) against 100 ps (run stc_core-21). In run stc_core-04, before that tree, tile (1,2)'s pin came 55.0 ps after tile (1,1)'s.
 
 Mutants that no test can kill
 -----------------------------

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``stc_core`` is delivered as a routed, hardened block of 394.47 um square with the 16 ``stc_tile`` copies merged into its GDS. It takes operands on the west edge, sends results on the east edge and is controlled over AXI4-Lite on the north edge, on one supply pair and two synchronous clocks. These notes give what chip integration needs beyond the port list of the interface specification. Figures that the next run of the top will change are marked with the run they come from. The tile changed in run stc_tile-06 (clock-gated drain register, new hop budgets, 72.36 um instead of 72.09 um), and the top has not been routed with it since. The top's figures, its outline and pin offsets included, are those of the release-1.3 run. The floorplan of the present flow makes the top 394.74 um square with channels of 9.72 um.
+``stc_core`` is delivered as a routed, hardened block of 394.74 um square with the 16 ``stc_tile`` copies merged into its GDS. It takes operands on the west edge, sends results on the east edge and is controlled over AXI4-Lite on the north edge, on one supply pair and two synchronous clocks. These notes give what chip integration needs beyond the port list of the interface specification. Figures come from run stc_core-21 (runs/stc_core-21-tile-06.rst), the top built against the tile of run stc_tile-06, unless another run is named.
 
 Views
 -----
@@ -36,18 +36,18 @@ Views
    * - ``manifest.txt``
      - size and SHA-256 of each file, what it was made from, the commit, the stage stamps of the flow and any uncommitted change to the inputs of the flow at collection
 
-The layouts, netlists, parasitics and timing views are copies of the flow results. The abstract of the top, the constraints and the scan lists are written from the routed databases by the hand-off scripts. ``make handoff HANDOFF_RUNS="stc_tile-04 stc_core-04"`` also names the runs in the manifest.
+The layouts, netlists, parasitics and timing views are copies of the flow results. The abstract of the top, the constraints and the scan lists are written from the routed databases by the hand-off scripts. ``make handoff HANDOFF_RUNS="stc_tile-06 stc_core-21"`` also names the runs in the manifest.
 
 The RC rules of the ASAP7 platform define a single process corner, and one extraction serves SS, TT and FF at both levels. The SPEF files are the extraction of the flow, which is the same as what the sign-off run extracted apart from its date line. The hand-off stops if the platform's rules ever hold more than one corner.
 
-Each SDC file holds the constraints that the sign-off configuration reads for its mode (``func`` or ``shift``), read on the routed layout with the clock tree built and the parasitics loaded, and written back by OpenSTA. Its port budgets then name the register whose clock arrival is nearest the mean of its clock, so the file needs neither the sign-off command's helper nor the other constraint files. For the top these are ``u_operand_skew.g_row[3].data_stage[141]`` for ``clk`` and ``u_axi_slave.depth[6]`` for ``aclk`` (run stc_core-04). Times are in ps and loads in fF, as in the ASAP7 Liberty files.
+Each SDC file holds the constraints that the sign-off configuration reads for its mode (``func`` or ``shift``), read on the routed layout with the clock tree built and the parasitics loaded, and written back by OpenSTA. Its port budgets then name the register whose clock arrival is nearest the mean of its clock, so the file needs neither the sign-off command's helper nor the other constraint files. For the top these are ``u_operand_skew.act_q[580]`` for ``clk`` and ``u_axi_slave.depth[5]`` for ``aclk`` (run stc_core-21). Times are in ps and loads in fF, as in the ASAP7 Liberty files.
 
 The timing views of the tile are written without a driving cell on the clock port, and their clock-to-output and check arcs count from the ``clk`` pin itself. They carry the insertion delay of the tile as clock-tree arcs, 199 ps at SS and 120 ps at FF for a rising edge (run stc_tile-06).
 
 Outline and pins
 ----------------
 
-The top is 394.47 um square (0.156 mm2, release-1.3) and routes signals on M2 to M7. M8 and M9 carry only the supply straps. The tile is 72.36 um square (run stc_tile-06) and routes on M2 to M6. Offsets below are measured from the south-west corner of the top.
+The top is 394.74 um square (0.156 mm2) and routes signals on M2 to M7. M8 and M9 carry only the supply straps. The tile is 72.36 um square (run stc_tile-06) and routes on M2 to M6. Offsets below are measured from the south-west corner of the top.
 
 .. list-table::
    :header-rows: 1
@@ -61,19 +61,19 @@ The top is 394.47 um square (0.156 mm2, release-1.3) and routes signals on M2 to
      - ``prune_in_*``, ``scan_in``, ``op_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - 1,969
      - M4, M6
-     - ``prune_in_*`` 2.0 to 9.0 um, ``op_*`` 44.4 to 392.5 um, the four controls at 197.2 to 197.5 um
+     - ``prune_in_*`` 2.0 to 9.0 um, ``op_*`` 44.5 to 392.7 um, the four controls at 197.4 to 197.6 um
    * - east
      - ``prune_out_*``, ``scan_out``, ``res_*``
      - 413
      - M4, M6
-     - ``prune_out_*`` 2.0 to 8.1 um, ``res_*`` 27.0 to 343.1 um
+     - ``prune_out_*`` 2.0 to 8.1 um, ``res_*`` 27.0 to 343.4 um
    * - north
      - ``aclk``, ``aresetn``, ``s_axi_*``
      - 114
      - M5
-     - 191.8 to 202.6 um
+     - 191.9 to 202.8 um
 
-The south edge has no pins. ``scan_in`` and ``scan_out`` are spread along their edges (9.1 to 392.6 um and 8.2 to 392.5 um). Bits 0 to 127 face the edge of their tile row, and the chains of the top take the rest of each edge. ``clk`` enters at the middle of the west edge and ``aclk`` near the middle of the north edge.
+The south edge has no pins. ``scan_in`` and ``scan_out`` are spread along their edges (9.1 to 392.9 um and 8.2 to 392.7 um). Bits 0 to 127 face the edge of their tile row, and the chains of the top take the rest of each edge. ``clk`` enters at the middle of the west edge and ``aclk`` near the middle of the north edge.
 
 Supplies
 --------
@@ -111,20 +111,20 @@ The static drop budget is 3% of the supply on each net, from the bumps down to t
      - VSS
    * - tile
      - 1%
-     - 0.20%
+     - 0.19%
      - 0.22%
    * - top
      - 2%
-     - 0.74%
-     - 1.48%
+     - 0.73%
+     - 1.36%
    * - both, as added by ``make check-ir-sum``
      - 3%
-     - 0.94%
-     - 1.70% (11.9 mV)
+     - 0.92%
+     - 1.58% (11.1 mV)
 
-The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.06% of the supply unused on VDD and 1.30% on VSS within its 3% (run stc_core-15 and the release run).
+The drop was computed with ideal supplies at the bump sites. Any drop above them (package, redistribution layer, bumps) belongs to the budget of the chip. The core leaves 2.08% of the supply unused on VDD and 1.42% on VSS within its 3%.
 
-Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.5 mW, of which the 16 tiles draw 153.7 mW (run stc_core-15 and the release run). Glitch power is not included, since the activity comes from a simulation without cell delays.
+Power at the workload (the bench's ``test=workload``, mode ``func``, TT corner) is 201.2 mW, of which the 16 tiles draw 153.8 mW. Glitch power is not included, since the activity comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -157,15 +157,15 @@ The port budgets count from the mean clock arrival at the registers of the top, 
      - TT
      - FF
    * - ``clk`` registers
-     - 561.3 ps
-     - 423.5 ps
-     - 344.0 ps
+     - 555.0 ps
+     - 419.9 ps
+     - 342.1 ps
    * - ``aclk`` registers
-     - 572.5 ps
-     - 421.9 ps
-     - 331.9 ps
+     - 571.3 ps
+     - 421.1 ps
+     - 331.3 ps
 
-These are the sign-off figures of run stc_core-15 and of the release run, taken over the registers on port paths; the ``clk`` port registers lie within 33.7 ps of their mean at SS (the port skew). The ``aclk`` port registers come 11.2 ps after the ``clk`` ones at SS and 12.1 ps before them at FF; over all registers, the flow's timing on the extracted parasitics puts ``aclk`` 9.6 ps after the ``clk`` mean at SS (74 ps in run stc_core-04).
+These are the sign-off figures, taken over the registers on port paths; the ``clk`` port registers lie within 25.8 ps of their mean at SS (the port skew). The ``aclk`` port registers come 16.3 ps after the ``clk`` ones at SS and 10.8 ps before them at FF.
 
 Port budgets
 ------------
@@ -303,7 +303,7 @@ Scan shifts at 100 MHz on both clocks. ``test_mode`` forces the clock gates of t
      - ``aclk``
      - 107 (at most 250)
 
-The ASAP7 scan flip-flops have only an inverted output, and each stage inverts its data. ``stc_core_scan_chains.csv`` gives for each chain its ports, clock, length and whether ``scan_out`` shows the inverse of what entered at ``scan_in``. ``stc_core_scan_cells.csv`` lists each chain's flip-flops from ``scan_in`` on, with whether each holds the inverse of the bit that entered. Both are traced on the routed netlists as ``make check-scan-core`` traces them, and that check shifts a pattern through every chain in simulation. The chain lengths and cell order come from run stc_core-04 and change with every placement.
+The ASAP7 scan flip-flops have only an inverted output, and each stage inverts its data. ``stc_core_scan_chains.csv`` gives for each chain its ports, clock, length and whether ``scan_out`` shows the inverse of what entered at ``scan_in``. ``stc_core_scan_cells.csv`` lists each chain's flip-flops from ``scan_in`` on, with whether each holds the inverse of the bit that entered. Both are traced on the routed netlists as ``make check-scan-core`` traces them, and that check shifts a pattern through every chain in simulation. The chain lengths (107 to 235 in run stc_core-21) and the cell order change with every placement.
 
 Checks of the views
 -------------------
@@ -325,9 +325,9 @@ Two checks compare the hand-off views with the layouts. Each also runs once on a
 
 The timing check allows 5 ps between the two, because the routed ECO repairs hold against the Liberty views with 5 ps of margin. A view that errs by more can hide a hold miss from the sign-off of the top. Both views are timed without reconvergence credit: OpenSTA's slack at a pin inside a path, which the flat view reads, can carry the credit of another path (291.4 ps of hold at the load of ``w_in_last`` in tile (0,0), whose worst path has 236.9 ps), and the credit of a path across a tile pin comes from the top's tree alone, so it is the same in both. The flat session reads both levels' parasitics with each coupling capacitance grounded at its own net (``scripts/ground_spef.py``), since OpenSTA counts only part of the coupling of a SPEF read with ``-path``; ``make check-flat-timing`` reads them the same way.
 
-On run stc_core-04 the abstract passes. The 1,010 signal pins match the routed tile, the 13 VDD and 13 VSS straps are its power pins, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across 9.99 um channels. It also passes on the layouts of the release run and of run stc_core-17.
+On run stc_core-21 the abstract passes: its signal pins, power pins and obstructions match the routed tile of run stc_tile-06, and all 6,036 exit pins of the 24 neighbouring pairs face their entry pins across the 9.72 um channels.
 
-With the views of run stc_tile-05 (runs/stc_tile-05-views.rst) on the layouts of run stc_core-17, the check passes at both corners: the largest difference is 4.5 ps at SS and 3.3 ps at FF, both for hold at ``d_out_valid``, and the worst slack of each group differs by at most 1.6 ps. On the release-1.2 layouts, whose top was built against these views, it reads the same 4.5 and 3.3 ps. With the views that ``write_timing_model`` gave alone, the same check reads 69.6 ps at SS (``a_in_data[94]`` of tile (0,3), setup) and 38.1 ps at FF (``w_out_data[108]`` of tile (3,1), hold), and the worst tile-to-tile hold at FF reads +16.6 ps through the views against +7.6 ps flat. The causes, each found on a named pin, and what the flow does about them:
+On run stc_core-21, whose top was built against the views of run stc_tile-06, the timing check passes at both corners over 28,450 pin slacks: the largest difference is 2.8 ps at SS (setup at ``a_in_data[86]`` of tile (0,0)) and 1.9 ps at FF (setup at ``d_out_data[49]`` of tile (2,3)), and the worst slack of each group differs by at most 1.2 ps. With the views that ``write_timing_model`` gave alone, the same check read 69.6 ps at SS and 38.1 ps at FF on the release-1.1 layouts (``a_in_data[94]`` of tile (0,3), setup, and ``w_out_data[108]`` of tile (3,1), hold). The causes, each found on a named pin, and what the flow does about them:
 
 - ``write_timing_model`` ignores ``set_timing_derate``, so its checks lost the 5% derates on the tile's own clock tree and paths, about 18 ps at SS and 10 ps at FF, optimistic for setup and hold. The checks are now timed on the tile with its derates.
 - Its checks were single figures at 0 ps of data slew and an ideal clock edge. They are now tables over the clock pin's slew (5 to 120 ps) and the data pin's slew (5 to 400 ps). At ``a_in_data[94]`` the hold check at SS falls from 129.8 ps at 5 ps of slew to 88.8 ps at 200 ps.
@@ -346,27 +346,15 @@ The sign-off command's gate-level simulation runs every run of the bench on each
 Open items and what was not checked
 -----------------------------------
 
-The tile of run stc_tile-06 passes the sign-off command. The top has not been built and signed off with it. Run stc_core-21 stopped after its second ECO round (runs/stc_core-21-tile-06.rst).
+Run stc_core-21 (runs/stc_core-21-tile-06.rst) built the top against the tile of run stc_tile-06 at commit d2e7b5e, in a working build and not from a clean clone. Both levels pass the sign-off command, and every own check and both view checks pass on its layouts. The top's first sign-off run failed only the record of its wire length (3.0% shorter than the figure recorded from the earlier layout); the run that wrote the new record passed every check. No clean-checkout build of this commit has been made; the last one is the release-1.3 run (commit 508048c, runs/release-1.3.rst), built with the earlier tile, whose top failed the sign-off command on one data slew pin, two register clock pins and the record of its cell area. No item is on the pending list of the sign-off configuration.
 
-The last clean-checkout build is the release-1.3 run (one ``make signoff`` at commit 508048c, runs/release-1.3.rst). It is the first full build with the routed ECO's corrected reading of the port budgets and the tile views' input slew limit.
-
-- The tile passes the sign-off command.
-- The top's timing passes at every corner: setup +5.8 ps at SS, hold +1.7 ps at FF.
-- The top fails the sign-off command on three checks:
-  - one data pin over the slew limit (329.0 ps against 320);
-  - two register clock pins over the 60 ps clock slew limit at TT (worst ``prune_out_valid``, 85.2 ps);
-  - the record of its cell area.
-- The own check of hold buffers fails: 8.26% of the top's cell area against 8%.
-
-Since commit 74c0623 the flow answers the two slew misses with a fourth ECO round and with a buffer at the clock pin of each register alone at the end of a long clock wire. No full run of that commit has been made. The release-1.1 run (commit b1b0dc5, runs/release-1.1.rst) passed the sign-off command at both levels and every own check, with the views of ``write_timing_model`` alone. The design is therefore not signed off, and no item is on the pending list of the sign-off configuration.
-
-Until commit 2fa3964, the tile views gave the tile's inputs no slew limit, and OpenSTA applies no library default to a macro's inputs, so neither the top's repair nor the sign-off's electrical check read the wires into the tiles against one. With the limit in the views, the release-1.2 layout has 10 tile inputs over 320 ps at SS (the activation inputs of tile (0,3), worst ``a_in_data[193]`` at 447.4 ps) and the release-1.1 layout one (325.0 ps). The views that the flow writes now carry 320 ps on each input.
+The flow goes on after an ECO round whose detailed route ends with violations. In run stc_core-21 the third round's route ended with 132 after a retry, and the fourth round's route cleared them; only the sign-off command's routing and DRC checks stand between such a layout and a release.
 
 Parts of the layout were not checked, each for the reason given:
 
-- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,290 in the tile, 352,768 in the top in run stc_core-15) are not judged.
+- DRC ran only on the windows that the sign-off command draws, 36 of 64 in the tile and 320 of 1,600 in the top. The command checks a sample, and no run with another seed has been made. The rest of each layout was not checked by DRC. Markers in rules that the cells of the kit also break (29,407 in the tile, 354,177 in the top in run stc_core-21) are not judged.
 - ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell pins and extracted no device, and the run of the top traced the tiles to their pins without looking inside.
 - ASAP7 has no antenna rules, and antennas were not checked.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` at 0 only, and not the ``scan_out`` ports. Scan is covered by the shift simulation of ``make check-scan-core`` instead.
 - The static drop was computed with ideal supplies at the bump sites, and no dynamic drop was computed.
-- The sign-off of the top times the tiles through their Liberty views. The views agree with flat timing to 4.5 ps at SS and 3.3 ps at FF at the tile pins on the release-1.2 layouts and on run stc_core-17's, in the ``func`` mode; ``shift`` was not compared.
+- The sign-off of the top times the tiles through their Liberty views. The views agree with flat timing to 2.8 ps at SS and 1.9 ps at FF at the tile pins on the layouts of run stc_core-21, in the ``func`` mode; ``shift`` was not compared.

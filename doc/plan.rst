@@ -261,7 +261,7 @@ Each round therefore routes the nets that it did not touch inside their old glob
 
 In the third round the route has to leave the repaired paths as the repair timed them. Two runs showed where it did not. With guides kept (runs stc_core-12 and -13, the same repair but for one slew buffer) the worst setup path came out +1.7 ps and -25.1 ps, and with every untouched net's wires kept as well (run stc_core-14) -31.9 ps, each time on the same step: the 19-load net of ``place11546`` in the pruning unit, which the repair touched through a load that it resized or whose pins it swapped, and which it therefore timed on a placement estimate; routed anew, its far load's wire took 61 to 102 ps. The third round therefore repairs setup by threshold-voltage swaps alone. The flavours of an ASAP7 cell share their layout but for the implant layers, so a swap leaves every pin and wire in place, and the closing counts a swapped cell's nets as untouched. Each pass moves every logic cell on the paths under 10 ps of slack one flavour faster and reads the extracted parasitics again, so that the next pass times the wires that the layout keeps. Slew and hold repair follow, and the closing keeps the wires of every untouched net (``keep_wires``). In run stc_core-15 two passes swapped 183 cells and read +10.9 ps; routed, the flow's own extracted timing read +11.0 ps, and 39 of 65,636 untouched nets changed capacitance by more than 0.5 fF (566 in run stc_core-12). Up to run stc_core-17 the round's hold repair gave the checks at the tiles' clock pins 4 ps more hold uncertainty than the SDC's 8 ps, since the tile's fast view read hold at its data inputs up to 7.2 ps better than flat timing. The views that the flow writes since run stc_tile-05 agree with flat timing to 3.3 ps at FF on run stc_core-17's layouts, within the repair's 5 ps margin, and with them the extra 4 ps would have put 310 tile-input endpoints under the margin at FF instead of 84, with the top's hold buffers already at 7.48% of its cell area against 8%; so the repair now keeps the SDC's uncertainty at the tiles. Flat timing of both levels counts the port budgets from the mean clock arrival over the registers of both levels, 5.9 ps earlier at SS than the mean over the top's own registers that the sign-off uses, so an input path that the sign-off passes by less than that misses flat. A hold buffer that the round put beside an input's register (run stc_core-16) split a long routed input net. Routed again, the net came out 15 fF shorter and the path 6.4 ps short of hold at FF. The round therefore puts a BUFx2 between the port and the port's buffer, on each input path within 13 ps of hold at SS (the margin and 8 ps more), so that only the two short nets at the pin are routed again and the long net keeps its wires. In run stc_core-17 it buffered ten ``op_act`` inputs, and flat hold at SS went from -0.5 ps to +6.8 ps.
 
-The route of each round still moves some untouched nets where they pass the pins of its new cells, so a fourth round runs the third round's script again on the third round's extracted layout. In the release-1.3 run the third round put three slew buffers halfway along operand input wires on the west edge. Its route moved ``net3508``, an untouched wire of the same stretch, from 28.0 to 35.4 fF, and its load ``place12334/A`` went from 230.5 to 329.0 ps, over the 320 ps limit. The round's 20 ps reading margin cannot cover a change of that size; only a reading after the route can. Both rounds also give a BUFx4 of its own, beside the register, to each register clock pin over 55 ps at SS whose net drives fewer than 4 registers. The first round's leaf split does not reach such a register. In the release-1.3 run, the tree builder had hung ``prune_out_valid`` 168 um from its south-band leaf, and the clock tree stage's repair_design had split that wire with two buffers; the register's clock pin read 87.3 ps at SS, and 85.2 ps at TT in sign-off against 60. Run stc_core-20 ran the fourth round on that run's third-round layout. It buffered three such clock pins, read at 11.9 to 14.4 ps on placement estimates after the buffer, and two data pins (runs/stc_core-20-fourth-round.rst).
+The route of each round still moves some untouched nets where they pass the pins of its new cells, so a fourth round runs the third round's script again on the third round's extracted layout. In the release-1.3 run the third round put three slew buffers halfway along operand input wires on the west edge. Its route moved ``net3508``, an untouched wire of the same stretch, from 28.0 to 35.4 fF, and its load ``place12334/A`` went from 230.5 to 329.0 ps, over the 320 ps limit. The round's 20 ps reading margin cannot cover a change of that size; only a reading after the route can. Both rounds also give a BUFx4 of its own, beside the register, to each register clock pin over 55 ps at SS whose net drives fewer than 4 registers. The first round's leaf split does not reach such a register. In the release-1.3 run, the tree builder had hung ``prune_out_valid`` 168 um from its south-band leaf, and the clock tree stage's repair_design had split that wire with two buffers; the register's clock pin read 87.3 ps at SS, and 85.2 ps at TT in sign-off against 60. Run stc_core-20 ran the fourth round on that run's third-round layout. It buffered three such clock pins, read at 11.9 to 14.4 ps on placement estimates after the buffer, and two data pins (runs/stc_core-20-fourth-round.rst). Run stc_core-21 is the first full build with both (runs/stc_core-21-tile-06.rst). Its third round buffered the clock pins of two reset-copy registers, one of them at 126.2 ps at SS, and its fourth round added 3 hold buffers and no other cell; sign-off found no data pin over 320 ps (worst 298.6 ps at SS) and no register clock pin over 60 ps at TT (worst 49.1 ps).
 
 Sizes
 -----

@@ -328,11 +328,11 @@ Every run that decided something has a record beside this table. Timing is at th
      - 6bd9b62 and d2e7b5e
    * - :doc:`stc_core-21-tile-06`
      - stc_core
-     - the top against the views of run stc_tile-06, floorplan to the second ECO round (stopped in the third): 394.74 um die, no overflow, 0 DRC after each route, hold buffers 7.64%; no sign-off
-     - -5.6
-     - -31.4
-     - +2.7 (FF)
+     - the top against the views of run stc_tile-06, from synthesis through four ECO rounds (resumed at the third by ``make signoff``): SIGNOFF PASS at both levels (the top's first run failed only its wire-length record; the --record run passed every check), every own check and both view checks pass; 394.74 um die, hold buffers 7.66%, views within 2.8 ps of flat timing
+     - +10.2
+     - 0
+     - +5.0 (FF)
      - 0
      - 0
-     - 16 tiles and 7,856.9 of its own
+     - 16 tiles and 7,860.6 of its own
      - d2e7b5e

@@ -143,6 +143,27 @@ Figures
      - 0.22% (VSS)
      - 0.19% / 0.22%
 
-The latest clock arrival moved from a shadow register to ``g_accumulator[1].accumulator.sum[47]`` and is 16.6 ps later, which widens the register spread and the port register skew. Both stay within their bounds (41.7 ps of port skew, 100 ps across the hierarchy), and the tile's timing views carry the new insertion delay (max clock tree path 198.8 ps at SS and 119.9 ps at FF for a rising edge, against 183.4 and 109.4 ps). We did not read why the accumulator's branch came out later.
+The latest clock arrival moved from a shadow register to ``g_accumulator[1].accumulator.sum[47]`` and is 16.6 ps later, which widens the register spread and the port register skew. Both stay within their bounds (41.7 ps of port skew, 100 ps across the hierarchy), and the tile's timing views carry the new insertion delay (max clock tree path 198.8 ps at SS and 119.9 ps at FF for a rising edge, against 183.4 and 109.4 ps). Why the accumulator's branch came out later was read afterwards, in OpenSTA on both routed tiles (the present layout's from the rebuilt clone), with sign-off's SS parasitics and the ``func`` constraints, derates included, and the clock propagated. The late clock arrivals at SS (1.05 derate), in ps:
 
-The figures of the present layout come from the rebuilt clone and its sign-off runs named above, with setup, hold and power from run stc_tile-04's record. Not run: the views check against flat timing (``make check-views-timing``), which needs the routed top, and flat timing across both levels. The top has not been built with this tile.
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - present layout
+     - stc_tile-06
+   * - accumulators (4 gates)
+     - 212.0 to 227.5
+     - 239.0 to 249.7
+   * - shadows (1 gate)
+     - 226.7 to 232.3
+     - 233.5 to 241.3
+   * - drain register (1 gate)
+     - free-running clock
+     - 235.4 to 239.8
+   * - free-running registers
+     - 210.2 to 219.5
+     - 209.8 to 220.3
+
+The free-running registers did not move; every gated branch did. On the clock path to ``g_accumulator[1].accumulator.sum[49]`` (early arrivals, 0.95 derate) the stretch from the root buffer ``clkbuf_0_clk`` to the clock gate holds three buffers, two of them the tree builder's delay buffers ``delaybuf_2_clk`` and ``delaybuf_3_clk``, 71.6 ps in all. In the present layout the same stretch holds ``clkbuf_1_0__f_clk`` and one delay buffer, 53.8 ps. The gate and its own subtree (two BUFx8 levels and the wire) take 84.5 ps in the new tile and 84.7 ps in the present one. The 17.8 ps lie in the delay buffers that the tree builder put ahead of the gates' common branch when it balanced the gated subtrees against the free registers. The tile's own timing closes with them. Nothing was changed for it.
+
+The figures of the present layout come from the rebuilt clone and its sign-off runs named above, with setup, hold and power from run stc_tile-04's record. The views check against flat timing and flat timing across both levels need the routed top; they ran in run stc_core-21 (runs/stc_core-21-tile-06.rst), the top built with this tile, and pass.

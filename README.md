@@ -2,9 +2,9 @@
 
 Dazhou-STC is one 2:4 structured-sparse FP8 matrix core of a training accelerator. It computes an 8x8 FP32 block C = W x A over a reduction depth of 256 to 4,096, with compressed OCP E4M3 weights (two nonzeros in every group of four, 2-bit indices) and dense E4M3 activations, exact 50-bit accumulation and one FP32 rounding. A pruning unit turns dense 4x4 weight blocks into transposable 2:4 form. The core is built in ASAP7 at 1.2 GHz as 16 copies of the hardened tile `stc_tile` in a 4x4 array under the control top `stc_core`, which holds the AXI4-Lite registers, sequencer, skew registers, converters and the pruning unit.
 
-![stc_core routed, after the ECO](runs/pictures/release-1.3-stc_core.png)
+![stc_core routed, after the ECO](runs/pictures/stc_core-21-eco4.png)
 
-The picture shows the routed top of the release-1.3 run (runs/release-1.3.rst) after its third ECO round, 394.47 um square. Its colours:
+The picture shows the routed top of run stc_core-21 (runs/stc_core-21-tile-06.rst) after its fourth ECO round, 394.74 um square. Its colours:
 
 - the 16 tiles;
 - the weight skew registers in the west band (red);
@@ -14,54 +14,43 @@ The picture shows the routed top of the release-1.3 run (runs/release-1.3.rst) a
 - the result stage in the east band (violet);
 - the hold buffers (pink), most of them along the west edge behind the operand pins.
 
-**Status: not signed off.** Run stc_tile-06 (runs/stc_tile-06-drain-gate.rst) changed the tile. Its drain register is clock gated, its hop port budgets add up to the tile-to-tile hop in both modes, and it is 72.36 um square on a fixed core of 260 rows. The tile gives SIGNOFF PASS. The top has not yet been built and signed off with this tile. Run stc_core-21 (runs/stc_core-21-tile-06.rst) took it through the second of its four ECO rounds, to setup -5.6 ps at SS in the pruning unit, hold +2.7 ps at FF and hold buffers at 7.64% of its cell area, and was stopped there. Every other figure of the top below comes from the named runs, whose tiles were 72.09 um and had no drain gate.
+**Status: both levels give SIGNOFF PASS in run stc_core-21** (runs/stc_core-21-tile-06.rst), built at commit d2e7b5e in a working build, not from a clean clone.
 
-The last release run is release-1.3 (runs/release-1.3.rst): one `make signoff SIGNOFF_CORES=12` from a clean clone of commit 508048c, with `build/` empty. It is the first full build with the ECO's corrected port-budget reference (commit 81d3c44) and the tile views' input slew limit (commit 2fa3964).
+- The tile is that of run stc_tile-06 (runs/stc_tile-06-drain-gate.rst): its drain register is clock gated, its hop port budgets add up to the tile-to-tile hop in both modes, and it is 72.36 um square on a fixed core of 260 rows.
+- The top was built against that tile's views, from synthesis through its four ECO rounds. Sign-off reads setup +10.2 ps at SS, hold +10.9 ps at SS and +5.0 ps at FF, no pin over the slew or capacitance limits (the worst data pin 298.6 ps against 320 ps at SS) and a worst register clock slew of 49.1 ps against 60 ps at TT. DRC, LVS, IR drop and the rest pass. Its first sign-off run failed only the record of its wire length, 638,430 um against the 658,461 um recorded from the earlier layout, 3.0% shorter where the record allows 2%; the run that wrote the new record passed every check.
+- The own checks on the routed layouts pass: floorplans and utilization, cell shares (hold buffers 7.66% of the top's cell area, SLVT 4.73%), the tile's gated flip-flops, scan shift through all 169 chains of the top, the four-state reset simulation, the IR sum (0.92% VDD, 1.58% VSS), and flat timing of both levels (hold +9.8 ps at SS and +3.4 ps at FF, skew across both levels 56.0 and 50.8 ps, neighbouring tile clock pins 2.9 ps at FF).
+- The hand-off views hold against the routed layouts: `make check-views-lef` passes (all 6,036 exit pins of the 24 neighbouring tile pairs face their entry pins), and `make check-views-timing` finds the tile's Liberty views within 2.8 ps of flat timing at SS and 1.9 ps at FF at every tile pin, against its 5 ps bound.
 
-- The tile gives SIGNOFF PASS.
-- The top's timing passes at every corner: setup +5.8 ps at SS, hold +1.7 ps at FF. The four FF hold misses of release-1.2 are gone.
-- The top still gives SIGNOFF FAIL on three checks:
-  - one data pin at 329.0 ps against the 320 ps slew limit. The third ECO round's route moved an untouched operand input wire beside its own slew buffers, from 230.5 to 329.0 ps.
-  - two register clock pins over the 60 ps clock slew limit at TT (worst `prune_out_valid`, 85.2 ps). The register hangs alone at the end of an 81 um clock wire, which the first round's leaf split does not reach.
-  - the record of its cell area, 7,992.2 um2 against 7,826.6 +-157.
-- The own check of hold buffers fails: 8.26% of the top's cell area against 8%. There are 9,061 buffers, against 7,035 in run stc_core-19. The rise follows the corrected reference, since the second round's trim now removes 1,317 buffers instead of 2,362.
-- Flat timing of both levels passes at SS and FF: hold +5.2 and +1.7 ps, skew across both levels 46.9 and 41.1 ps, neighbouring tile clock pins 2.4 ps. So do the floorplan, scan, four-state reset and SLVT checks.
+The last clean-checkout run is release-1.3 (runs/release-1.3.rst, commit 508048c), built with the earlier tile. Its top gave SIGNOFF FAIL on one data slew pin, two register clock pins and the record of its cell area, and its hold buffers took 8.26% of the top's cell area. The fourth ECO round and the buffers at lone registers' clock pins answer the pins, and ran in full for the first time in run stc_core-21. No clean-clone run of the present commit has been made.
 
-Two flow changes answer the slew misses:
+The RTL is frozen at commit 5836f45 but for the tile's drain-register clock gate (commit 6bd9b62). Figures below come from the runs named.
 
-- a fourth ECO round runs the third round's script again on the third round's extracted layout;
-- both rounds give each register alone at the end of a long clock wire a buffer of its own.
-
-No full run has tested them yet. Trial run stc_core-20 ran the fourth round on release-1.3's layout but did not finish in the time available (runs/stc_core-20-fourth-round.rst). The hold-buffer share has no fix yet.
-
-The release-1.1 run (commit b1b0dc5, runs/release-1.1.rst) is the last in which both levels gave SIGNOFF PASS. It used the views of `write_timing_model` alone, which give the tile inputs no slew limit; with that limit its layout has one tile input at 325.0 ps. The RTL is frozen at commit 5836f45 but for the tile's drain-register clock gate (commit 6bd9b62). Figures below come from the runs named.
-
-The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan), built in run stc_core-06; since run stc_core-08 each tile pin has a final driver of its own, the pruning path's registers share the south band's tap, and the bands are balanced to the routed tile's own insertion delay. The routed ECO has four rounds. The first (flow/stc_core/eco.tcl) balances the band trees leaf by leaf on the extracted parasitics, splits the leaves whose clock slew is high, and repairs slew, setup and hold. The second (flow/stc_core/eco_data.tcl) changes no clock net: on the first round's extracted layout it removes the input ports' surplus hold buffers, read from their extracted delays (flow/stc_core/input_trim.tcl), and repairs the data paths again. The third (flow/stc_core/eco_last.tcl) repairs what the second round's route left: setup by threshold-voltage swaps alone, timed on the extracted wires after each pass, then the clock pins of registers alone at the end of a long clock wire, slew and hold. The fourth runs the same script on the third round's extracted layout, since each round's route still moves some untouched nets beside its new cells. Each round routes the top again, but every net that it did not touch keeps its global-route guides and every untouched clock net its wires (flow/stc_core/eco_close.tcl); the third round keeps the wires of every untouched net, and a cell that changed flavour only leaves its nets untouched, since the flavours share their layout. In run stc_core-09, which routed every net from new guides, untouched paths moved by up to 35 ps; in run stc_core-11, 1,230 of 64,280 untouched nets changed capacitance by more than 0.5 fF in the second round, at most by 13.2 fF; in run stc_core-15's third round, 39 of 65,636 (`make report-eco-moved`). Its setup slack after routing, +11.0 ps, is the one that its last pass read (+10.9 ps); runs stc_core-12 to -14, which let the repair resize cells and swap pins, came out at +1.7, -25.1 and -31.9 ps on the same path.
+The top's clock is a fixed H-tree to the 16 tile pins with four band taps (doc/plan.rst, Floorplan), built in run stc_core-06; since run stc_core-08 each tile pin has a final driver of its own, the pruning path's registers share the south band's tap, and the bands are balanced to the routed tile's own insertion delay. The routed ECO has four rounds. The first (flow/stc_core/eco.tcl) balances the band trees leaf by leaf on the extracted parasitics, splits the leaves whose clock slew is high, and repairs slew, setup and hold. The second (flow/stc_core/eco_data.tcl) changes no clock net: on the first round's extracted layout it removes the input ports' surplus hold buffers, read from their extracted delays (flow/stc_core/input_trim.tcl), and repairs the data paths again. The third (flow/stc_core/eco_last.tcl) repairs what the second round's route left: setup by threshold-voltage swaps alone, timed on the extracted wires after each pass, then the clock pins of registers alone at the end of a long clock wire, slew and hold. The fourth runs the same script on the third round's extracted layout, since each round's route still moves some untouched nets beside its new cells. Each round routes the top again, but every net that it did not touch keeps its global-route guides and every untouched clock net its wires (flow/stc_core/eco_close.tcl); the third round keeps the wires of every untouched net, and a cell that changed flavour only leaves its nets untouched, since the flavours share their layout. In run stc_core-09, which routed every net from new guides, untouched paths moved by up to 35 ps; in run stc_core-11, 1,230 of 64,280 untouched nets changed capacitance by more than 0.5 fF in the second round, at most by 13.2 fF; in run stc_core-15's third round, 39 of 65,636, and in run stc_core-21's third and fourth rounds 62 of 65,389 and 0 of 65,468 (`make report-eco-moved`). Its setup slack after routing, +11.0 ps, is the one that its last pass read (+10.9 ps); runs stc_core-12 to -14, which let the repair resize cells and swap pins, came out at +1.7, -25.1 and -31.9 ps on the same path.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
 | core clock, tile | 1.2 GHz (833 ps), setup at SS | +17.3 ps routed, extracted | stc_tile-06, sign-off |
-| core clock, top | 1.2 GHz, setup at SS | +5.8 ps after the third ECO round (release-1.3); +10.2 ps in release-1.2 and run stc_core-19; +11.0 ps in release-1.1; -21.7 ps in run stc_core-09 | release-1.3, sign-off |
+| core clock, top | 1.2 GHz, setup at SS | +10.2 ps after the fourth ECO round, in the pruning unit | stc_core-21, sign-off |
 | hold, tile | SS and FF | +11.1 ps SS, +7.7 ps FF (at `scan_out[23]`, which must hold for 40 ps after the edge) | stc_tile-06, sign-off |
-| hold, top | SS and FF | release-1.3: sign-off passes hold at every corner, +1.7 ps at FF; flat timing +5.2 ps SS, +1.7 ps FF; release-1.2: +6.5 ps SS, +3.1 ps TT, -3.0 ps FF (four operand inputs; flat timing -3.0 ps FF); trial run stc_core-19: +1.6 ps FF in the flow's timing, sign-off passes hold, flat timing +9.1 ps SS and +1.4 ps FF; release-1.1: +6.8 ps SS, +4.7 ps FF, flat +0.1 ps FF | release-1.3, release-1.2, stc_core-19, release-1.1, sign-off and `make check-flat-timing` |
-| tile timing views | within 5 ps of flat timing at the tile pins (the bound of `make check-views-timing`) | 4.5 ps SS, 3.3 ps FF on the release-1.2 top, the first built against them; 69.6 and 38.1 ps with those of `write_timing_model` alone (release-1.1) | `make check-views-timing` in the release-1.2 clone |
-| AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers 9.6 ps after the `clk` registers' mean at SS (607.2 against 597.6 ps), flow timing on extracted parasitics; 74 ps in run stc_core-04 | stc_core-15 |
+| hold, top | SS and FF | sign-off +10.9 ps SS, +7.7 ps TT, +5.0 ps FF; flat timing of both levels +9.8 ps SS, +3.4 ps FF | stc_core-21, sign-off and `make check-flat-timing` |
+| tile timing views | within 5 ps of flat timing at the tile pins (the bound of `make check-views-timing`) | 2.8 ps SS, 1.9 ps FF, on the top built against them | `make check-views-timing`, stc_core-21 |
+| AXI4-Lite clock | 600 MHz, synchronous, balanced to `clk` | `aclk` registers' mean clock arrival 16.3 ps after that of the `clk` registers at SS (571.3 against 555.0 ps) | stc_core-21, sign-off |
 | throughput | 1,024 dense MACs per cycle | 1,024 (`FIGURE dense_macs_per_cycle`) | bench run `test=workload` |
-| skew | 100 ps across the hierarchy | tile 36.7 ps (stc_tile-06; 20.2 ps in stc_tile-04); across both levels 46.9 ps SS, 41.1 ps FF (release-1.3; 32.6 and 32.7 ps in release-1.2), over the register pairs that a path joins, at nominal latency | stc_tile-06, `make check-flat-timing`; release-1.3 |
-| neighbour tile clock pins | 15 ps at FF | 2.4 ps at FF (release-1.3; 3.4 ps in release-1.2, 55.0 ps in run stc_core-04) | `make check-flat-timing`; release-1.3 |
-| hold buffers | under 8% of cell area | tile 1.72% (stc_tile-06); top 8.26%, over the limit (release-1.3; 6.55% in release-1.2, 7.48% in release-1.1) | `make check-cells-routed`; release-1.3 |
-| SLVT share | at most 28% of cells | tile 23.1% (stc_tile-06), top 5.2% (release-1.3; 5.4% in release-1.2) | `make check-cells-routed`; release-1.3 |
-| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains, the longest 235, all shifted on the routed netlists | `make check-scan-tile` on stc_tile-06, `make check-scan-core` on stc_core-15 and release-1.0 |
+| skew | 100 ps across the hierarchy | tile 36.7 ps (stc_tile-06); across both levels 56.0 ps SS, 50.8 ps FF (stc_core-21), over the register pairs that a path joins, at nominal latency | stc_tile-06, `make check-flat-timing` |
+| neighbour tile clock pins | 15 ps at FF | 2.9 ps at FF (3.1 ps at SS) | `make check-flat-timing`, stc_core-21 |
+| hold buffers | under 8% of cell area | tile 1.72% (stc_tile-06); top 7.66%, 8,257 buffers (stc_core-21) | `make check-cells-routed` |
+| SLVT share | at most 28% of cells | tile 23.1% (stc_tile-06), top 4.73% (stc_core-21) | `make check-cells-routed` |
+| scan chains | tile at most 62, top at most 250 | tile 32 chains of 51 to 52; top 169 chains of 107 to 235, all shifted on the routed netlists | `make check-scan-tile` on stc_tile-06, `make check-scan-core` on stc_core-21 |
 | clock gating | accumulators and drain | 6 gates per tile (4 accumulators, shadows, drain register); all 459 flip-flops of those registers behind a gate | stc_tile-06, `make check-cells-routed` |
 | tile floorplan | square, 54% utilization | 72.36 um square, 54.9% routed | stc_tile-06, `make check-floorplan-tile-routed` |
-| top floorplan | square, channels at most 10 um | 394.47 um square, 9.99 um channels (check passes on run stc_core-15); 59.5% utilization routed | stc_core-15, `make check-floorplan-core-routed`; release-1.1 |
-| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22% (stc_tile-06), top 1.48% at 16 um bumps 40 um apart (stc_core-15); both 1.01% VDD, 1.73% VSS in release-1.3 | sign-off, `make check-ir-sum`; release-1.3 |
-| placed cells | about 402,000 | 16 x 21,532 + 57,770 = 402,282 | stc_tile-06, stc_core-15 (sign-off) |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | sign-off function checks at commit 6bd9b62 |
+| top floorplan | square, channels at most 10 um | 394.74 um square, 9.72 um channels; 59.8% utilization routed | stc_core-21, `make check-floorplan-core-routed` |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.22% (stc_tile-06), top 1.36% VSS and 0.73% VDD at 16 um bumps 40 um apart; both 0.92% VDD, 1.58% VSS (stc_core-21) | sign-off, `make check-ir-sum` |
+| placed cells | about 402,000 | 16 x 21,532 + 57,229 = 401,741 | stc_tile-06, stc_core-21 (sign-off) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top 29 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | sign-off function checks, stc_core-21 |
 
-The bench's sign-off runs at both levels pass on the RTL. The release-1.1 run (runs/release-1.1.rst) gives the same sign-off and own-check figures as below on the layouts of run stc_core-17, with flat hold +6.8 ps at SS and +0.1 ps at FF. In the release-1.0 run the tile passes every check of the sign-off command, gate-level simulation, equivalence and LVS included, and the top passes all 29 of its checks: setup and hold at every corner, electrical (no slew pin over the limit), DRC, LVS, routing, clocks (clock slew 48.7 ps at TT against 60, port skew 33.7 ps against 41.7), IR drop, power, gate-level simulation, equivalence and the record against runs/signoff.csv. Run stc_core-15's own sign-off run had failed only on the pending row of run stc_core-12's slew pin, which no longer failed and was removed before the release. DRC ran on the windows that the command samples: 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The project's own checks ran on the release's routed layouts: routed floorplan and utilization of both levels, cell shares, scan shift through all 169 chains of the top, the four-state reset simulation and the IR sum (0.94% VDD, 1.70% VSS) pass; flat timing passes at FF (setup +179.5 ps, hold +0.2 ps on paths into tile (0,0), which missed by 2.3 ps in run stc_core-12) and misses hold at SS by 0.5 ps on the input path `op_act[336]`, for the difference of port-budget reference given above (a hold buffer beside the register in run stc_core-16 rerouted the input net shorter and made it -6.4 ps at FF; the buffers at the ports of run stc_core-17 left the net's wires alone, and flat hold there passes at +6.8 ps at SS and +0.1 ps at FF); the skew across both levels passes (34.9 ps at SS, 41.5 ps at FF, measured over the register pairs that a path joins); the neighbouring tile clock pins pass (2.4 ps at FF); hold buffers take 7.48% of the cell area against 8%. On the hand-off views, `make check-views-lef` passes; `make check-views-timing` failed with the views of `write_timing_model` (69.6 ps at SS, 38.1 ps at FF) and passes with those of run stc_tile-05 on run stc_core-17's layouts (4.5 and 3.3 ps); the third ECO round no longer adds the 4 ps of hold uncertainty at the tiles' inputs that was set for the old views' error.
+The bench's sign-off runs at both levels pass on the RTL. In run stc_core-21 the sign-off command's DRC ran on the windows that it samples, 36 of the tile's 64 and 320 of the top's 1,600, so part of each layout was not checked by DRC. The surviving mutants (one of 30 at the top, and two of its 20 control mutants: reset-copy and tile reset registers stuck at 1) are equivalent at the ports within the interface's reset rules (doc/design_review.rst). The third ECO round's detailed route ended with 132 violations after a DRT-1231 retry and the flow went on; the fourth round's route cleared them (0 in its report, and sign-off's routing and DRC checks pass), but a round whose route ends with violations does not stop the flow.
 
 ## Layout of the repository
 
