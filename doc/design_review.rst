@@ -16,7 +16,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - A[5][3] is NaN and every row's group-1 indices are {0, 2}. No product sees the NaN, so column 3 came out finite, while the dense product W[i][5] x A[5][3] = 0 x NaN is NaN.
      - medium
      - Each tile detects NaN on all 16 activations of each column at its entry registers and flags both outputs of that column. The interface states the rule for weights and activations.
-     - bench run ``test=extremes`` (this case), run ``test=depth`` (a NaN in the last beat of a K = 4,096 block)
+     - bench run ``test=extremes`` (this case, and the case ``nan``: each weight entry and each activation position of a tile as the one NaN of its row or column, beside a row and a column with none), run ``test=depth`` (a NaN in the last beat of a K = 4,096 block)
    * - R2
      - At K = 256 a counter on ``aclk`` sees 8 of 16 accept strobes, a one-cycle done pulse is lost, and a START held for one ``aclk`` cycle is seen on two ``clk`` edges and acts twice.
      - medium

@@ -193,6 +193,39 @@ def extremes():
     return beats
 
 
+# NaN AT EACH OPERAND POSITION OF A TILE
+def nan_positions():
+    """Eight blocks that set each tile's row and column NaN flags from each position alone.
+
+    A tile takes rows 2i and 2i+1 of the weights, entries 0 to 7 and 8 to 15 of
+    its beat, and columns 2j and 2j+1 of the activations, positions 0 to 15 and
+    16 to 31. In block b the rows of parity b % 2 and the columns of parity
+    b // 4 carry one NaN each, and the rows and columns of the other parity
+    none. Over blocks 0 to 3 every weight entry of a tile's beat is the one NaN
+    of its row beside a row without NaN, and over the eight blocks every
+    activation position is the one NaN of its column beside a column without
+    NaN, so a NaN flag that misses its own position or takes its neighbour's
+    shows in the results.
+    """
+    beats = []
+    for number in range(8):
+        block = realistic(random.Random(61 + number), 256, 1, 1.0, 1.0)
+        row_parity = number % 2
+        column_parity = number // 4
+        for pair in range(4):
+            if number < 4:
+                entry = 4 * (number // 2) + pair
+                code = 0x7F if pair % 2 else 0xFF
+                beat = block[(5 * number + 3 * pair) % 16]
+                beat.weights[2 * pair + row_parity][entry // 2][entry % 2] = (code, pair)
+            k = 4 * (number % 4) + pair
+            code = 0xFF if pair % 2 else 0x7F
+            beat = block[(7 * number + 5 * pair + 2) % 16]
+            beat.act[k][2 * pair + column_parity] = code
+        beats.extend(block)
+    return beats
+
+
 # PRUNING
 def top_half_counts(mask):
     """How often each column is kept in rows 0 and 1."""
@@ -323,6 +356,7 @@ def main():
     write_case(directory, "random_a", 512, raw_random(random.Random(19), 512, 4, 0.0))
     write_case(directory, "random_b", 256, raw_random(random.Random(23), 256, 6, 0.0003))
     write_case(directory, "extremes", 256, extremes())
+    write_case(directory, "nan", 256, nan_positions())
 
     write_lines(os.path.join(directory, "prune.hex"), prune_blocks(), 68)
 

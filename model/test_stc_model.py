@@ -220,6 +220,117 @@ class NearTies(unittest.TestCase):
         self.assertGreater(short, 100)
 
 
+def read_case(name):
+    """Depth and beats of a committed case, read back from its files."""
+    directory = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    with open(os.path.join(directory, name + ".hdr")) as handle:
+        header = int([line for line in handle if not line.startswith("//")][0], 16)
+    beats = []
+    with open(os.path.join(directory, name + ".ops")) as handle:
+        for line in handle:
+            if line.startswith("//"):
+                continue
+            word = int(line, 16)
+            beat = model.zero_beat()
+            for row in range(8):
+                for group in range(4):
+                    for slot in range(2):
+                        field = (word >> (1024 + 10 * (8 * row + 2 * group + slot))) & 0x3FF
+                        beat.weights[row][group][slot] = (field & 0xFF, field >> 8)
+            for k in range(16):
+                for column in range(8):
+                    beat.act[k][column] = (word >> (8 * (16 * column + k))) & 0xFF
+            beats.append(beat)
+    return (header >> 16) & 0xFFFF, beats
+
+
+class NanPositions(unittest.TestCase):
+    """The NaN case against tiles whose NaN flags read one position more or less.
+
+    A tile's row flag t reads entries 8t to 8t+7 of its weight beat and its
+    column flag u positions 16u to 16u+15 of its activation beat. Each spoiled
+    tile below adds or drops one position in one flag; the NaN case must give
+    every one of them a NaN pattern other than the model's.
+    """
+
+    ROWS = (range(0, 8), range(8, 16))
+    COLUMNS = (range(0, 16), range(16, 32))
+
+    @staticmethod
+    def nan_places(beats, depth):
+        """For each block and tile, the NaN entries and positions of its beats."""
+        places = []
+        for start in range(0, len(beats), depth // 16):
+            block = beats[start:start + depth // 16]
+            tiles = {}
+            for tile_row in range(4):
+                for tile_column in range(4):
+                    entries = {entry for entry in range(16) for beat in block
+                               if model.is_nan(beat.weights[2 * tile_row + entry // 8][(entry % 8) // 2][entry % 2][0])}
+                    positions = {position for position in range(32) for beat in block
+                                 if model.is_nan(beat.act[position % 16][2 * tile_column + position // 16])}
+                    tiles[(tile_row, tile_column)] = (entries, positions)
+            places.append(tiles)
+        return places
+
+    @staticmethod
+    def nan_pattern(places, rows, columns):
+        pattern = []
+        for tiles in places:
+            marked = set()
+            for (tile_row, tile_column), (entries, positions) in tiles.items():
+                row_nan = [bool(entries & set(flag)) for flag in rows]
+                column_nan = [bool(positions & set(flag)) for flag in columns]
+                for t in range(2):
+                    for u in range(2):
+                        if row_nan[t] or column_nan[u]:
+                            marked.add((2 * tile_row + t, 2 * tile_column + u))
+            pattern.append(marked)
+        return pattern
+
+    @staticmethod
+    def toggled(flags, flag, position):
+        changed = [set(entries) for entries in flags]
+        changed[flag] ^= {position}
+        return changed
+
+    def spoiled_tiles(self):
+        for flag in range(2):
+            for entry in range(16):
+                yield "row %d entry %d" % (flag, entry), self.toggled(self.ROWS, flag, entry), self.COLUMNS
+            for position in range(32):
+                yield "column %d position %d" % (flag, position), self.ROWS, self.toggled(self.COLUMNS, flag, position)
+
+    def missed(self, places):
+        expected = self.nan_pattern(places, self.ROWS, self.COLUMNS)
+        return [name for name, rows, columns in self.spoiled_tiles() if self.nan_pattern(places, rows, columns) == expected]
+
+    def test_pattern_is_the_models(self):
+        beats = gen_cases.nan_positions()
+        pattern = self.nan_pattern(self.nan_places(beats, 256), self.ROWS, self.COLUMNS)
+        self.assertEqual(len(pattern), 8)
+        for number, start in enumerate(range(0, len(beats), 16)):
+            results = model.block_results(beats[start:start + 16])
+            marked = {(row, column) for row in range(8) for column in range(8) if results[row][column] == model.CANONICAL_NAN}
+            self.assertEqual(marked, pattern[number])
+            self.assertTrue(marked)
+            self.assertLess(len(marked), 64)
+
+    def test_every_spoiled_tile_shows(self):
+        depth, beats = read_case("nan")
+        self.assertEqual(depth, 256)
+        self.assertEqual(self.missed(self.nan_places(beats, depth)), [])
+
+    def test_other_cases_miss_row_1_entry_7(self):
+        # the committed cases other than the NaN case let row 1 read entry 7
+        places = []
+        for name in ("workload", "deep", "odd", "random_a", "random_b", "extremes"):
+            depth, beats = read_case(name)
+            self.assertTrue(beats)
+            places.extend(self.nan_places(beats, depth))
+        self.assertIn("row 1 entry 7", self.missed(places))
+
+
 class Cases(unittest.TestCase):
 
     def test_committed_cases_are_current(self):

@@ -1096,6 +1096,8 @@ module stc_core_tb;
     for (int block = 0; block < 8; block++) begin
       run_job(block, 1, $sformatf("extremes block %0d alone", block));
     end
+    load_case("nan");
+    run_job(0, case_blocks, "NaN at each operand position of a tile");
   endtask
 
   task automatic test_prune();
