@@ -74,7 +74,7 @@ The flow uses the installed OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 
 
 ## Use
 
-`make ci` is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement, `signoff run --early` on the placed tile and on the synthesized top, the floorplan and scan checks (each also on a spoiled input, where it must fail), the four-state reset simulation and the cell-share check. It takes about 15 to 20 minutes.
+`make ci` is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement, `signoff run --early` on the placed tile and on the synthesized top, the floorplan and scan checks (each also on a spoiled input, where it must fail), the four-state reset simulation and the cell-share check. It takes about 20 to 25 minutes (23 minutes on a clean clone of the commit that added the case `nan`). The model's own tests (`cd model && python3 -m unittest test_stc_model`, about 35 seconds) are not part of it: they check the reference model, that the committed cases are the generator's output, and that the case `nan` shows every one-position change to a tile's NaN flags, and run only by hand.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the tile and then on the top, and then the project's own checks on the routed layouts: routed utilization and floorplan, cell shares, scan shift through every chain of the top, the four-state reset simulation, flat timing with the skew across both levels, and the IR sum, and `make report-eco-moved` compares the untouched nets' extracted capacitance before and after each ECO round. Every step runs even after another fails, and the command fails at the end if a sign-off run or an own check failed. `SIGNOFF_CORES` sets the sign-off command's threads (6 by default; the release ran 12). From a clean clone at commit b1b0dc5 it took 279 minutes on this machine's 15 cores, beside other work (the tile 13, the top's base layout 67, its three ECO rounds 46, 47 and 38, the sign-off runs and own checks 68), and exited 0; at commit c820bc9 it had taken 264 (the tile 16, the top's base layout 80, its three ECO rounds 48, 42 and 28, the two sign-off runs 4 and 26, the own checks 20); the recipe of that commit ended with status 0 in spite of the flat-timing failure, since it judged only the two sign-off verdicts, and has been changed since. `make handoff` collects the views for integration (doc/integration.rst), and `make check-views-lef` and `make check-views-timing` hold them against the routed layouts.
 
